@@ -1,0 +1,191 @@
+Schladming-VD specification
+===========================
+
+Schladming-VD is the joint offset-and-data trellis detector of a TDMR read
+channel. It takes one equalized sample from each of two readers per bit period
+and decides one bit per 800 MHz clk_core cycle on a 64-state trellis: 8 data
+states of a 4-tap two-dimensional target times ``NUM_OFFSETS`` quantized
+reader-offset states. It is built in ASAP7 as one hardened tile per offset
+state, ``vd_tile``, placed eight times under the top level ``vd_top``. The top
+holds the sample FIFO, the response table and its interpolator, the survivor
+memory with best-state search and traceback, the output, the configuration ring
+and a pass-through bus for the LDPC decoder.
+
+The ports, the ring's registers and the outcome of every meeting of requests
+are in the Schladming-VD interface note. The reference model in ``model/``
+follows this text bit for bit.
+
+Parameters
+----------
+
+===========  =====  ================================================================
+Name         Value  Meaning
+===========  =====  ================================================================
+NUM_OFFSETS  8      offset states and tiles; 6 to 8 are supported by the model and RTL
+===========  =====  ================================================================
+
+Trellis
+-------
+
+The data state is ``d = (a[n-1], a[n-2], a[n-3])`` with ``a[n-1]`` in bit 2. A
+transition is the pattern ``t = (a[n], a[n-1], a[n-2], a[n-3])`` with ``a[n]``
+in bit 3, so a transition from state ``d`` with new bit ``a[n]`` ends in state
+``d' = t >> 1`` and its oldest bit is ``b = t & 1``. The offset state ``o``
+moves by at most one per step.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+Tile ``o`` keeps expected values ``e0[t]`` and ``e1[t]`` (8-bit two's
+complement) for both readers and every transition, and computes for the
+sample pair ``(y0, y1)``::
+
+    BM[t] = min(127, ((y0 - e0[t])^2 + (y1 - e1[t])^2) >> 6)
+
+The largest sum is 2 x 255^2 = 130,050, so the shifted sum needs 11 bits
+before saturation. The metric of a transition into offset ``o`` uses tile
+``o``'s expected values.
+
+Add, compare and select
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The state ``(d', o)`` has six candidates with index ``p = 2k + b``, where
+``k = 0, 1, 2`` selects the offset predecessor ``o - 1``, ``o``, ``o + 1`` and
+``b`` is the oldest data bit of the predecessor. The predecessor data state is
+``((d' & 3) << 1) | b``. Each candidate is::
+
+    C[p] = PM[pred] + BM[(d' << 1) | b] + (k == 1 ? 0 : penalty)   (mod 4096)
+
+where ``PM[pred]`` is the path metric of the predecessor before this step. The
+smallest candidate wins, where ``x < y`` when bit 11 of ``(x - y) mod 4096`` is
+set. Ties go to the lower ``p``. The new path metric is the winning candidate
+and the decision is ``p`` (3 bits). Tile 0 has no candidates with ``k = 0`` and
+tile ``NUM_OFFSETS - 1`` none with ``k = 2``.
+
+On the first step of a sector every ``PM[pred]`` is taken as 0.
+
+The modulo compare holds while the path metrics of all 64 states lie within
+2,048 of each other. Any state reaches any other within 7 steps at a cost of at
+most 127 + 63 per step, so their spread stays below 7 x 190 = 1,330 and the
+candidates of one state below 1,330 + 190 = 1,520.
+
+Best state
+~~~~~~~~~~
+
+The best state of a step is the lowest path metric over all 64 states, by the
+modulo compare, with ties to the lower index ``8o + d``. Within the spread
+above the modulo compare is a total order, so a tree of two-way compares that
+keeps the lower index on a tie gives the same state.
+
+Response table and interpolation
+--------------------------------
+
+The table holds 12 response sets, one per head and zone. Set ``s`` holds five
+calibrated points ``E[0]`` to ``E[4]`` of 32 values each, at word addresses
+given in the interface note.
+
+At a load, offset state ``k`` of ``N = NUM_OFFSETS`` sits at position
+``4k / (N - 1)`` between the points: at point ``i`` with fraction ``f``. Its
+weight is ``w1 = round(256 f)`` in Q0.8, with halves rounded up, and each of
+its expected values is::
+
+    value = E[i] + ((w1 x (E[i+1] - E[i]) + 128) >>> 8)
+
+with an arithmetic shift. State ``N - 1`` copies ``E[4]``. The result lies
+between ``E[i]`` and ``E[i+1]`` and always fits in 8 bits. The weights are
+constants of the design.
+
+===  ===========================  ===========================  ===========================
+k    N = 8 (i, w1)                N = 7 (i, w1)                N = 6 (i, w1)
+===  ===========================  ===========================  ===========================
+0    0, 0                         0, 0                         0, 0
+1    0, 146                       0, 171                       0, 205
+2    1, 37                        1, 85                        1, 154
+3    1, 183                       2, 0                         2, 102
+4    2, 73                        2, 171                       3, 51
+5    2, 219                       3, 85                        E[4]
+6    3, 110                       E[4]
+7    E[4]
+===  ===========================  ===========================  ===========================
+
+Sectors
+-------
+
+Steps count from 0 at a sector's first pair. A sector of ``L`` steps ends with
+the pair that carries smp_last, or at the step before a pair that carries
+smp_first inside the sector.
+
+At the start of a sector the tiles hold the expected values and the penalty of
+the last load, which used the configuration in force when it began. Any ring
+write that ends before the sector's first pair is taken is in that load,
+because a write marks the configuration changed and smp_ready stays low until
+the tiles are loaded again.
+
+Traceback
+---------
+
+The decided bits depend only on where each traceback starts, so the schedule
+below fixes them.
+
+The state at step ``s`` is the state ``S[s] = (d', o)`` after that step's
+transition. Reading the decisions of step ``s`` at ``S[s]`` gives the
+predecessor ``S[s-1]``: for decision ``p = 2k + b`` it is
+``(((d' & 3) << 1) | b, o + k - 1)``. The decided bit of step ``s`` is
+``a[s] = d'[2]`` of ``S[s]``.
+
+Block ``b`` holds steps ``128b`` to ``128b + 127``. Let ``m`` be the block of
+the last step ``L - 1``.
+
+- Regular traceback. When block ``b + 1`` is complete and its last step is not
+  known to be the sector's last at that time, block ``b`` is decoded from the
+  best state at step ``128b + 255``, reading steps ``128b + 255`` down to
+  ``128b + 1``. The first 127 reads only merge.
+- Flush. At the sector's end, block ``m`` is decoded from the best state at
+  step ``L - 1``. Block ``m - 1`` is decoded in the same traceback when
+  ``m >= 1`` and no regular traceback has started on it.
+
+A regular traceback on block ``m - 1`` has started exactly when block ``m`` was
+complete before the sector ended, which happens only when a sector is ended by
+smp_first at a block boundary after a gap (review case S3 in the design review
+note). Then the flush decodes block ``m`` alone and every block is decoded once.
+
+Bits leave in step order, 32 to a word. The traced offset of a word is
+``o`` of ``S[s]`` at the word's last valid step ``s``.
+
+Survivor memory
+~~~~~~~~~~~~~~~
+
+Step ``t`` is written as one 192-bit word, tile ``o`` in bits ``24o + 23`` to
+``24o``, to bank ``t mod 512 >> 7`` at address ``t mod 128``. Each bank is
+three ``vd_sram_128x64`` macros, macro ``j`` holding bits ``64j + 63`` to
+``64j``. The writer and the two traceback engines always use three different
+banks. A bank is busy from the first write of block ``b`` to the last read of
+block ``b``, 511 cycles at full rate against the writer's return after 512, so
+a regular engine issues its first read in the cycle after the last write of
+its block, and a flush waits while the other engine reads the bank it needs.
+
+Block buffers
+~~~~~~~~~~~~~
+
+Three 128-bit block buffers hold decoded blocks until their words have left.
+The flush needs two (blocks ``m - 1`` and ``m``) while the other engine's
+buffer may still hold block ``m - 2``. Blocks leave in block order.
+
+Stall
+-----
+
+The output buffer holds 16 words. When it holds 8 or more, ``stall_q`` is set
+at the next edge and holds every register of the core pipeline at the edge
+after: the tiles, the FIFO read side, the broadcast, the load sequencer, table
+read, interpolator and ld bus, survivor writes and reads (macro ``ce`` low),
+the engines, the best search and the block buffers' writes. The FIFO write
+side, the output port handshake, the moves from the block buffers to the output
+buffer, the ring and the pass-through keep running.
+
+Words move from a finished block buffer to the output buffer, one per cycle in
+block order, while it has room, so no word is lost. The stall keeps the engines
+from needing a block buffer that has not been emptied. An engine that needs a
+free block buffer for its first decoded bit waits for one.
+
+In the tiles, ``stall`` and the step-valid bit drive clock-gate enables, so the
+stall net has about one hundred gate loads per tile rather than every flop.
