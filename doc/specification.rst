@@ -189,3 +189,84 @@ free block buffer for its first decoded bit waits for one.
 
 In the tiles, ``stall`` and the step-valid bit drive clock-gate enables, so the
 stall net has about one hundred gate loads per tile rather than every flop.
+
+Pipeline
+--------
+
+One step in the ideal case, with no stalls or gaps, counted in clk_core
+cycles from the cycle in which the pair is taken on the link:
+
+=====  ==================================================================
+Cycle  Stage
+=====  ==================================================================
+0      pair taken into the link register
+1      pair written to the FIFO
+2      FIFO read
+3      pair selected from its word, broadcast register in the top
+4      tile input register
+5      32 differences
+6      squares
+7      sums, shift, saturation, branch metric plus penalty
+8      add, compare and select: path metrics and 24 decisions per tile
+9, 10  local best in the tile
+11,12  best over the tiles in the top; decisions delayed to match
+=====  ==================================================================
+
+A gap in the sample stream travels as an invalid step. The data registers of a
+stage load only for a valid step, while the valid bits move on every cycle
+without a stall.
+
+The tiles are loaded before a sector's first pair is taken, so no pair ever
+waits in the FIFO behind a load. The first bit of a block waits for the block
+after it to be written (255 cycles after its own write), then for 255
+traceback reads, so its latency is about 9 + 255 + 4 + 255 + 2 = 525 cycles
+against the 560 allowed. A 4 KiB sector of 34,000 steps takes about 34,300
+cycles from its first pair to its last word, against the goal of 34,500.
+
+Clocks and crossings
+--------------------
+
+==========  ==========  ==========  ==================================================
+Clock       func        shift       Domain
+==========  ==========  ==========  ==================================================
+clk_core    1,250 ps    10,000 ps   tiles, FIFO, table, survivor, traceback, output,
+                                    pass-through
+clk_ring    10,000 ps   10,000 ps   register ring
+==========  ==========  ==========  ==================================================
+
+The two clocks are asynchronous in both modes. The ring hands CONFIG, STATUS
+clears and table writes to clk_core with a four-phase request and acknowledge
+through two-flop synchronizers, with the data held stable until acknowledged.
+The core's sticky status bits and its configuration-valid flag go back through
+two-flop synchronizers. No other signal crosses.
+
+Each reset is synchronized in its own domain and passes two further flops, so
+no flop but the synchronizers' sees the asynchronous assertion. Every other
+flop has a synchronous reset or none, because ASAP7 scan flops have no
+asynchronous reset. The effects and minimum lengths of the resets are in the
+interface note.
+
+Test
+----
+
+Full scan at both levels, with chains per clock domain of at most about 1,000
+flops: four chains per tile, five clk_core chains and one clk_ring chain in
+the top. Clock gates are ICG cells with their test enable on scan_en. In
+test_mode the reset synchronizers are bypassed.
+
+Macros
+------
+
+=================  ==========================  =====  ===============================
+Macro              Use                         Count  Size (um)
+=================  ==========================  =====  ===============================
+fakeregfile_64x64  sample FIFO, 1R1W           1      8.36 x 28.0
+fakeram_256x64     response table, 1RW         1      16.72 x 42.0
+fakeram7_128x64    survivor banks, 1RW         12     16.72 x 21.6
+=================  ==========================  =====  ===============================
+
+The kit gives one typical timing view (clock to output 218 ps, setup and hold
+50 ps), which is timed with a 10% derate, and no usable simulation model, so
+the project writes its own. Our models assume that a macro's read data holds
+while its ce is low, which the engines rely on under a stall. Every figure
+that rests on these views is an estimate.

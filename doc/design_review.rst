@@ -1,0 +1,150 @@
+Schladming-VD design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+saw only the requirements and the plan. A second reading of the plan gave cases
+S1 to S6. Each finding below has its failing case, its severity, the fix now in
+the specification or the reason for none, and the test or run that covers it.
+Bench runs are named by their plusargs, as in the bench's design file.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A table load after smp_first leaves about 50 pairs in the FIFO for the
+       whole sector, so the first bit of each block waits about 576 cycles
+       against 560, and back-to-back sectors about 780.
+     - serious
+     - Tiles are loaded before a sector's first pair is taken. smp_ready stays
+       low from the taken smp_last until the flush and the load have ended.
+     - ``test=workload`` prints the largest latency over every bit;
+       ``test=backtoback``.
+   * - R2
+     - With L a multiple of 128 the regular traceback and the flush both decode
+       one block, and with L = 100 the flush decodes block -1.
+     - serious
+     - No regular traceback for a block whose last step is L-1. The flush
+       decodes block m, and m-1 only when m >= 1.
+     - ``test=lengths`` (1, 100, 127, 128, 129, 255, 256, 257, 384 and 34,048
+       steps) against the model; the model's unit tests on word counts.
+   * - R3
+     - The flush holds blocks m-1 and m while the other engine still holds
+       m-2, but two 128-bit buffers hold 256 bits.
+     - serious
+     - Three block buffers.
+     - ``test=lengths``; an RTL assertion that no buffer bit is rewritten
+       before its word has left.
+   * - R4
+     - Interpolation end points need w0 = 256, which Q0.8 cannot hold, and
+       k = N-1 reads a sixth point.
+     - serious
+     - value = E[i] + ((w1 (E[i+1] - E[i]) + 128) >>> 8); the last state copies
+       E[4].
+     - Model unit tests for N = 6, 7 and 8 with values at -128 and 127;
+       ``test=config`` with such tables through the RTL.
+   * - R5
+     - A penalty written mid-sector takes effect at a step set by clock phase
+       and stalls, so no model can predict the output.
+     - serious
+     - Penalty and response set take effect only at a load, between sectors.
+     - ``test=stalls`` writes the penalty mid-sector under random stalls and
+       bubbles and matches the model.
+   * - R6
+     - A sector without smp_last never flushes, and a core reset mid-sector has
+       no defined outcome.
+     - serious
+     - smp_first inside a sector ends it at the previous step; a pair without
+       smp_first while idle is dropped; both set sticky status bits. A core
+       reset drops the running sector.
+     - ``test=framing``; ``test=resets`` (core reset at step 500 with the
+       upstream still sending).
+   * - R7
+     - A bank is busy 511 + g cycles per rotation against the writer's return
+       after 512, so an engine that starts late meets the writer.
+     - minor
+     - The engine reads first in the cycle after the last write of its block;
+       a traceback reads 255 steps.
+     - RTL assertion that no two accesses meet on one bank, active in every
+       bench run, including ``test=workload`` (266 blocks at full rate).
+   * - R8
+     - The ring has no ready output, so shifts right after rst_ring_n rises are
+       lost silently.
+     - minor
+     - The interface note states that the ring ignores the first four clk_ring
+       edges after release.
+     - ``test=ring``: an update at each edge after release, checked by read
+       back.
+   * - R9
+     - At the first outline the flat utilization is 44 to 45%, not 52%.
+     - serious
+     - The outline is derived from measured areas. The flat definition stands;
+       the utilization script reports both figures.
+     - Utilization script on the placed top.
+   * - R10
+     - The neighbor loop budget left 3.5 ps for derate and skew, and the tile 3
+       to tile 4 route turns in the east margin.
+     - serious
+     - Loop split 120 + 100 + 850 ps, neighbor-tile skew at most 50 ps.
+     - Flat timing at SS and FF of the seven neighbor pairs.
+   * - R11
+     - The stall budget ignored the clock-gate enable setup and the early clock
+       at the gate.
+     - minor
+     - Stall split 350 ps in the top and 450 ps in the tile, checked at the
+       gate's clock pin.
+     - Flat timing at SS and FF from stall_q to every clock-gate enable and
+       macro ce pin.
+   * - S1
+     - A load that meets a stall loses ld words, because the load sequencer,
+       table read and ld bus were not held.
+     - serious
+     - The load is held by stall_q like the rest of the core pipeline.
+     - ``test=stallload`` changes the response set between sectors under dense
+       stalls.
+   * - S2
+     - Rewriting the selected response set while idle did not count as a
+       configuration change, so the next sector used the old responses.
+     - serious
+     - Every table write and every CONFIG write marks the configuration changed
+       and forces a load before the next sector.
+     - ``test=config`` recalibrates the selected set between sectors.
+   * - S3
+     - A sector ended by smp_first at a block boundary after a gap sends block
+       m-1 twice.
+     - serious
+     - The flush decodes block m-1 only if no regular traceback started on it.
+     - ``test=framing`` (steps 0 to 255, a gap of 1,000 cycles, then
+       smp_first); model unit test.
+   * - S4
+     - A core reset alone clears the core's configuration while the ring keeps
+       it, so the next sector uses the defaults.
+     - serious
+     - After each core reset the ring sends its CONFIG again, and smp_ready
+       stays low until a load with it has ended.
+     - ``test=resets`` programs a configuration, pulses rst_core_n alone and
+       decodes a sector against the model.
+   * - S5
+     - The asynchronously asserted reset reaches synchronous-reset flops at
+       different times around an edge and can corrupt a table write.
+     - serious
+     - Each synchronizer's output passes two ordinary flops, whose output is
+       the domain's synchronous reset. The minimum lengths include them.
+     - Crossing check of the sign-off command; ``test=resets`` at minimum
+       length.
+   * - S6
+     - The plan turns the table and FIFO macros by 90 degrees, which the FinFET
+       process does not allow.
+     - serious
+     - Macros are placed at R0, R180, MX or MY only, which the floorplan
+       script checks. The south band and the outline are derived again with
+       both macros upright.
+     - Floorplan check script in CI.

@@ -1,0 +1,10 @@
+from model.make_cases import CASES, CASES_DIR
+
+
+def test_case_files_are_current():
+    stale = []
+    for name, build in CASES.items():
+        path = CASES_DIR / f"{name}.hex"
+        if not path.exists() or path.read_text().splitlines() != build().lines():
+            stale.append(name)
+    assert stale == [], f"case files differ from the generator: {stale}"
