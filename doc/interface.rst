@@ -168,8 +168,8 @@ Loads
 -----
 
 A load reads the 20 table words of the response set, interpolates them to the
-expected values of every tile and writes the penalty. It takes 50 clk_core
-cycles and runs
+expected values of every tile and writes the penalty. It takes 40 clk_core
+cycles at NUM_OFFSETS = 8 and runs
 
 - after a core reset, once the ring has sent its CONFIG again,
 - after the last step of a sector has left the branch-metric stage, and
@@ -183,9 +183,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer followed by two further flops, so its domain leaves reset at the
-fourth rising edge of its clock after the pin rises. In test_mode the pins act
-on their domains directly.
+synchronizer followed by two further flops. Its domain is in reset from the
+first rising edge of its clock after the pin falls and leaves reset at the
+fourth rising edge after the pin rises. smp_ready and out_valid are masked by
+the domain reset, so they are low from the first edge. In test_mode the pins
+act on their domains directly.
 
 ============  ==========================  ==============================================
 Reset         Minimum low time            Effect of this reset alone

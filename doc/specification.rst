@@ -200,16 +200,17 @@ cycles from the cycle in which the pair is taken on the link:
 Cycle  Stage
 =====  ==================================================================
 0      pair taken into the link register
-1      pair written to the FIFO
+1      pair written to the FIFO and its read issued
 2      FIFO read
-3      pair selected from its word, broadcast register in the top
-4      tile input register
-5      32 differences
-6      squares
-7      sums, shift, saturation, branch metric plus penalty
-8      add, compare and select: path metrics and 24 decisions per tile
-9, 10  local best in the tile
-11,12  best over the tiles in the top; decisions delayed to match
+3      pair selected from its word
+4      broadcast register in the top
+5      tile input register
+6      32 differences
+7      squares
+8      sums, shift, saturation, branch metric plus penalty
+9      add, compare and select: path metrics and 24 decisions per tile
+10, 11 local best in the tile, decisions registered in the top
+12, 13 best over the tiles in the top, decisions written to the survivor bank
 =====  ==================================================================
 
 A gap in the sample stream travels as an invalid step. The data registers of a
@@ -219,7 +220,7 @@ without a stall.
 The tiles are loaded before a sector's first pair is taken, so no pair ever
 waits in the FIFO behind a load. The first bit of a block waits for the block
 after it to be written (255 cycles after its own write), then for 255
-traceback reads, so its latency is about 9 + 255 + 4 + 255 + 2 = 525 cycles
+traceback reads, so its latency is about 10 + 255 + 4 + 255 + 3 = 527 cycles
 against the 560 allowed. A 4 KiB sector of 34,000 steps takes about 34,300
 cycles from its first pair to its last word, against the goal of 34,500.
 

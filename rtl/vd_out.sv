@@ -25,6 +25,7 @@ module vd_out #(
   localparam int DEPTH = 16;
   localparam int STALL_LEVEL = 8;
 
+  logic offer_q;
   logic [4:0] word_count;
   logic [31:0] word_mask;
   logic [15:0][40:0] entry;
@@ -43,7 +44,7 @@ module vd_out #(
   // OUTPUT BUFFER
   // Words keep moving in while the core is stalled, as long as the buffer has room.
   assign push = word_valid & (fill != 5'(DEPTH));
-  assign pop = (fill != 5'd0) & (~out_valid | out_ready);
+  assign pop = (fill != 5'd0) & (~offer_q | out_ready);
   assign word_take = push;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -87,13 +88,16 @@ module vd_out #(
   // OUTPUT PORT
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      out_valid <= 1'b0;
+      offer_q <= 1'b0;
     end else if (pop) begin
-      out_valid <= 1'b1;
+      offer_q <= 1'b1;
     end else if (out_ready) begin
-      out_valid <= 1'b0;
+      offer_q <= 1'b0;
     end
   end
+
+  // The domain reset masks the offer at once, so no word is taken in the first reset cycle.
+  assign out_valid = offer_q & ~core_reset;
 
   always_ff @(posedge clk_core) begin
     if (pop) begin

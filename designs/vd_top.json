@@ -1,0 +1,62 @@
+{
+  "top": "vd_top",
+  "files": [
+    "rtl/vd_clock_gate.sv",
+    "rtl/vd_sync.sv",
+    "rtl/vd_reset_sync.sv",
+    "rtl/vd_rf_64x64.sv",
+    "rtl/vd_sram_256x64.sv",
+    "rtl/vd_sram_128x64.sv",
+    "rtl/vd_acs.sv",
+    "rtl/vd_tile_ev.sv",
+    "rtl/vd_tile_bm.sv",
+    "rtl/vd_tile_acs.sv",
+    "rtl/vd_tile_best.sv",
+    "rtl/vd_tile.sv",
+    "rtl/vd_ring.sv",
+    "rtl/vd_smp_fifo.sv",
+    "rtl/vd_sector_ctrl.sv",
+    "rtl/vd_table.sv",
+    "rtl/vd_bcast.sv",
+    "rtl/vd_passthru.sv",
+    "rtl/vd_survivor.sv",
+    "rtl/vd_best.sv",
+    "rtl/vd_traceback.sv",
+    "rtl/vd_out.sv",
+    "rtl/vd_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "vd_top_tb",
+    "files": ["tb/vd_top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 37,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=stalls +stalls +bubbles +seed=1",
+      "+test=lengths +stalls +bubbles +seed=5",
+      "+test=backtoback +bubbles +seed=3",
+      "+test=framing",
+      "+test=resets",
+      "+test=config",
+      "+test=stallload +stalls +dense +seed=4",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/detector.py",
+  "macros": ["fakeram7_128x64", "fakeram_256x64", "fakeregfile_64x64", "vd_tile"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/vd_top.func.sdc", "constraints/vd_top.shift.sdc"]},
+  "goal": {"figure": "bench_sector_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
