@@ -38,11 +38,12 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 37,
+    "seconds": 39,
     "plusargs": [
       "+test=workload",
       "+test=stalls",
       "+test=stalls +stalls +bubbles +seed=1",
+      "+test=sweep +bubbles +holds +seed=5",
       "+test=lengths +stalls +bubbles +seed=5",
       "+test=backtoback +bubbles +seed=3",
       "+test=framing",

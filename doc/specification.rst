@@ -149,6 +149,18 @@ complete before the sector ended, which happens only when a sector is ended by
 smp_first at a block boundary after a gap (review case S3 in the design review
 note). Then the flush decodes block ``m`` alone and every block is decoded once.
 
+With out_ready high, the final word of a sector that began while the link was
+idle leaves within 300 clk_core cycles of the edge that takes its smp_last pair.
+Counting from that edge, the last step's decisions are written in cycle 13 and
+the flush reads first in cycle 14. With ``L - 1 = 128m + q`` it makes ``q + 1``
+reads in block ``m`` and 127 in block ``m - 1``, and waits for bank
+``m - 1`` while the engine of block ``m - 2`` reads it until cycle
+``140 - q``. Its last read therefore comes by ``max(142 + q, 267 - q)``, at
+most cycle 270, and the eight words of blocks ``m - 1`` and ``m`` follow within
+about 13 cycles. The bench measures 278 to 281. A sector started by smp_first
+inside a sector waits in the FIFO behind the flush and the load, so the bound
+does not apply to it.
+
 Bits leave in step order, 32 to a word. The traced offset of a word is
 ``o`` of ``S[s]`` at the word's last valid step ``s``.
 

@@ -100,6 +100,16 @@ def channel_samples(seed, set_index, steps, sigma=8.0, move_rate=1.0 / 1500, var
     return Channel(seed, set_index, NUM_OFFSETS, sigma, move_rate, variant).run(steps)[2]
 
 
+def sweep_samples(seed, set_index, segments, sigma=8.0):
+    """Samples over a path of (offset, steps) segments, each offset one state from the one before."""
+    channel = Channel(seed, set_index, NUM_OFFSETS, sigma, move_rate=0.0)
+    samples = []
+    for offset, steps in segments:
+        channel.offset = offset
+        samples.extend(channel.run(steps)[2])
+    return samples
+
+
 def extreme_points():
     """A response set of -128 and 127 only, swinging full scale from each point to the next."""
     return [[[127 if (i + r + t) % 2 else -128 for t in range(16)] for r in range(2)] for i in range(5)]
@@ -145,6 +155,17 @@ def case_stalls():
     second = channel_samples(202, 4, 700, sigma=14.0, move_rate=1.0 / 200)
     case.require_effect([second], 4, 4, 16, 4)
     case.pairs(second)
+    return case
+
+
+def case_sweep():
+    # Most steps sit at offsets 5 to 7, so that the tiles at the top of the trellis decide the path.
+    case = Case("sweep")
+    case.write_set(5, calibrated_points(5))
+    case.write_config(16, 5)
+    climb = [(offset, 100) for offset in range(5)] + [(5, 1500), (6, 300), (7, 1500)]
+    fall = [(offset, 100) for offset in range(6, -1, -1)]
+    case.pairs(sweep_samples(251, 5, climb + fall))
     return case
 
 
@@ -306,6 +327,7 @@ def case_stallload():
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
+    "sweep": case_sweep,
     "lengths": case_lengths,
     "backtoback": case_backtoback,
     "framing": case_framing,

@@ -18,6 +18,22 @@ module vd_top_tb;
   localparam int DECODED_WORDS = 3 * 4 + 2;
   localparam int DECODED_WORDS_STALLED = 3 * 4 + 16 + 2;
 
+  // From the smp_last pair of a sector to its final word, for a sector started while idle with out_ready high
+  // throughout, so that no pair waits in the FIFO. The last step's decisions are written in cycle 13 and the
+  // flush reads at most 256 steps. Its reads of block m - 1 wait until the regular engine of block m - 2 has
+  // left that bank, so they end by cycle 270 whatever the step of L - 1 within its block. A few cycles to the
+  // block buffer and eight words to the port follow.
+  localparam int FLUSH_CYCLES = 300;
+
+  // With +holds out_ready takes one word in every 29 to 60 cycles, close to the rate at which the core makes
+  // them from a stream with bubbles. The stall then starts again at many blocks while the tiles hold bubbles
+  // between steps. A long hold after HOLD_FIRST pairs and then every HOLD_PAIRS pairs outlasts the output
+  // buffer and the block buffers, so that only the stall keeps the core from overrunning them.
+  localparam int THROTTLE_SHORTEST = 28;
+  localparam int HOLD_FIRST = 600;
+  localparam int HOLD_PAIRS = 2500;
+  localparam int HOLD_SHORTEST = 2000;
+
   // RUN SETTINGS
   real period_ns = 1.25;
   string test = "workload";
@@ -25,6 +41,7 @@ module vd_top_tb;
   bit stalls = 1'b0;
   bit dense = 1'b0;
   bit bubbles = 1'b0;
+  bit holds = 1'b0;
   bit with_case = 1'b0;
   bit started = 1'b0;
   longint most_edges = 3000000;
@@ -166,8 +183,10 @@ module vd_top_tb;
     stalls = $test$plusargs("stalls");
     dense = $test$plusargs("dense");
     bubbles = $test$plusargs("bubbles");
+    holds = $test$plusargs("holds");
     if (seed == 0) seed = 1;
-    $display("run: test=%s seed=%0d stalls=%0d dense=%0d bubbles=%0d period_ns=%0.4f", test, seed, stalls, dense, bubbles, period_ns);
+    $display("run: test=%s seed=%0d stalls=%0d dense=%0d bubbles=%0d holds=%0d period_ns=%0.4f",
+             test, seed, stalls, dense, bubbles, holds, period_ns);
     started = 1'b1;
     fork
       forever #(period_ns / 2.0) clk_core = ~clk_core;
@@ -206,34 +225,6 @@ module vd_top_tb;
     {sbw_in_ctrl, sbw_in_data} = word[263:0];
   end
 
-  // OUTPUT READY DRIVER
-  // Drivers change inputs at falling edges and read the monitor's counters there, clear of the sampling edge.
-  int unsigned ready_random = 32'h1b873593;
-
-  initial begin
-    wait (started);
-    ready_random = ready_random ^ (seed * 32'h9e3779b9);
-    out_ready = 1'b1;
-    forever begin
-      int length;
-      if (!stalls) begin
-        @(negedge clk_core);
-      end else begin
-        ready_random = step_random(ready_random);
-        length = dense ? 1 + ready_random % 3 : 1 + ready_random % 48;
-        out_ready = 1'b1;
-        repeat (length) @(negedge clk_core);
-        ready_random = step_random(ready_random);
-        if (ready_random % 16 == 0)
-          length = 100 + ready_random % 400;
-        else
-          length = dense ? 2 + ready_random % 30 : 1 + ready_random % 48;
-        out_ready = 1'b0;
-        repeat (length) @(negedge clk_core);
-      end
-    end
-  end
-
   // CORE MONITOR
   longint step_edge [0:STEP_RING-1];
   int sector_lengths [$];
@@ -258,6 +249,12 @@ module vd_top_tb;
   longint progress_edge = 0;
   bit held = 1'b0;
   logic [40:0] held_word = '0;
+  longint end_edges [$];              // smp_last edge of each sector held to FLUSH_CYCLES, else -1
+  longint ready_low_edge = -1;
+  longint sector_first_edge = 0;
+  bit sector_from_idle = 1'b0;
+  longint flush_most = 0;
+  int flush_sectors = 0;
 
   function automatic longint bits_outstanding();
     longint total = 0;
@@ -265,6 +262,16 @@ module vd_top_tb;
     if (in_sector) total += steps;
     return total - bits_out_sector;
   endfunction
+
+  task automatic check_flush_time(longint end_edge);
+    longint cycles = core_edge - end_edge;
+    if (end_edge < 0 || ready_low_edge >= end_edge) return;
+    flush_sectors++;
+    if (cycles > flush_most) flush_most = cycles;
+    if (cycles > FLUSH_CYCLES)
+      fail($sformatf("final word of a sector taken %0d cycles after its smp_last pair, with out_ready high throughout (at most %0d)",
+                     cycles, FLUSH_CYCLES));
+  endtask
 
   always @(posedge clk_core) begin
     logic [40:0] word;
@@ -282,6 +289,7 @@ module vd_top_tb;
       in_sector = 1'b0;
       steps = 0;
       sector_lengths.delete();
+      end_edges.delete();
       bits_out_sector = 0;
       bits_out_total = steps_total;
       flush_wait = 1'b0;
@@ -321,7 +329,12 @@ module vd_top_tb;
       pairs_taken++;
       progress_edge = core_edge;
       if (smp_first) begin
-        if (in_sector) sector_lengths.push_back(steps);
+        if (in_sector) begin
+          sector_lengths.push_back(steps);
+          end_edges.push_back(-1);
+        end
+        sector_from_idle = !in_sector;
+        sector_first_edge = core_edge;
         in_sector = 1'b1;
         steps = 0;
         if (first_pair_edge < 0) first_pair_edge = core_edge;
@@ -332,6 +345,7 @@ module vd_top_tb;
         steps++;
         if (smp_last) begin
           sector_lengths.push_back(steps);
+          end_edges.push_back(sector_from_idle && ready_low_edge < sector_first_edge ? core_edge : -1);
           in_sector = 1'b0;
           flush_wait = 1'b1;
           last_step_edge = core_edge;
@@ -364,6 +378,7 @@ module vd_top_tb;
             fail($sformatf("sector of %0d steps gave %0d bits up to out_last", sector_lengths[0], bits_out_sector));
           void'(sector_lengths.pop_front());
           bits_out_sector = 0;
+          check_flush_time(end_edges.pop_front());
           if (first_sector_open) begin
             first_sector_end_edge = core_edge;
             first_sector_open = 1'b0;
@@ -388,10 +403,55 @@ module vd_top_tb;
 
     // link reopens only once the ended sectors are decoded
     if (flush_wait && core_edge - last_step_edge >= LOAD_CYCLES
-        && bits_outstanding() <= (stalls ? DECODED_WORDS_STALLED : DECODED_WORDS) * 32) flush_wait = 1'b0;
+        && bits_outstanding() <= (stalls || holds ? DECODED_WORDS_STALLED : DECODED_WORDS) * 32) flush_wait = 1'b0;
 
+    if (!out_ready) ready_low_edge = core_edge;
     held = rst_core_n && out_valid && !out_ready;
     held_word = {out_count, out_last, out_offset, out_data};
+  end
+
+  // OUTPUT READY DRIVER
+  // Drivers change inputs at falling edges and read the monitor's counters there, clear of the sampling edge.
+  int unsigned ready_random = 32'h1b873593;
+  longint hold_after = HOLD_FIRST;
+  int holds_done = 0;
+
+  initial begin
+    wait (started);
+    ready_random = ready_random ^ (seed * 32'h9e3779b9);
+    out_ready = 1'b1;
+    forever begin
+      int length;
+      if (holds) begin
+        if (pairs_taken >= hold_after) begin
+          ready_random = step_random(ready_random);
+          length = HOLD_SHORTEST + ready_random % 3000;
+          hold_after = pairs_taken + HOLD_PAIRS;
+          holds_done++;
+          out_ready = 1'b0;
+          repeat (length) @(negedge clk_core);
+        end
+        ready_random = step_random(ready_random);
+        out_ready = 1'b1;
+        @(negedge clk_core);
+        out_ready = 1'b0;
+        repeat (THROTTLE_SHORTEST + ready_random % 32) @(negedge clk_core);
+      end else if (!stalls) begin
+        @(negedge clk_core);
+      end else begin
+        ready_random = step_random(ready_random);
+        length = dense ? 1 + ready_random % 3 : 1 + ready_random % 48;
+        out_ready = 1'b1;
+        repeat (length) @(negedge clk_core);
+        ready_random = step_random(ready_random);
+        if (ready_random % 16 == 0)
+          length = 100 + ready_random % 400;
+        else
+          length = dense ? 2 + ready_random % 30 : 1 + ready_random % 48;
+        out_ready = 1'b0;
+        repeat (length) @(negedge clk_core);
+      end
+    end
   end
 
   // WATCHDOG
@@ -827,6 +887,9 @@ module vd_top_tb;
   task automatic finish_run(string why);
     $display("pairs taken %0d (dropped while idle %0d), words out %0d of %0d listed, pass-through checked on %0d edges",
              pairs_taken, pairs_dropped, received, expected_total, sbw_checked);
+    $display("flush: at most %0d cycles from smp_last to the final word, over %0d sectors with out_ready high",
+             flush_most, flush_sectors);
+    if (holds) $display("holds: %0d long holds of out_ready", holds_done);
     $display("X-check: smp_ready and out_valid known on all %0d clk_core edges after reset", known_edges);
     if (test == "workload" && first_sector_end_edge >= 0) begin
       $display("FIGURE sector_cycles %0d", first_sector_end_edge - first_pair_edge);
