@@ -57,7 +57,7 @@
   "model": "model/detector.py",
   "macros": ["fakeram7_128x64", "fakeram_256x64", "fakeregfile_64x64", "vd_tile"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/vd_top.func.sdc", "constraints/vd_top.shift.sdc"]},
+  "flow": {"config": "flow/vd_top/setup.tcl", "sdc": ["constraints/vd_top.func.sdc", "constraints/vd_top.shift.sdc"]},
   "goal": {"figure": "bench_sector_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -283,3 +283,26 @@ The kit gives one typical timing view (clock to output 218 ps, setup and hold
 the project writes its own. Our models assume that a macro's read data holds
 while its ce is low, which the engines rely on under a stall. Every figure
 that rests on these views is an estimate.
+
+Timing budgets
+--------------
+
+=========================  =====================================================
+Path                       Budget at SS with 5% derates, 1,250 ps period
+=========================  =====================================================
+neighbor loop              1,070 ps of data path: launch tile 140 ps to its
+                           pm_*_out pins, channel 100 ps, capture tile 830 ps
+                           from its pm_*_in pins. Neighbor-tile clock skew at
+                           most 50 ps
+stall                      top register to tile pin 350 ps, tile pin to
+                           clock-gate enables 450 ps, checked at the gate's
+                           clock pin
+broadcast, ld, decisions   one cycle, registered at both ends: 60% in the top,
+                           40% in the tile
+clock skew                 100 ps at every flop, top and tiles together
+=========================  =====================================================
+
+The plan's first split of the loop (120, 100 and 850 ps) left the launch tile
+16 ps short after the first clock tree, because each path metric register
+drives pins on both the west and the east edge, while the capture side kept
+35 ps. The split was moved by 20 ps. The loop's total is unchanged.

@@ -36,6 +36,7 @@ module vd_tile (
   logic pair_enable;
   logic pair_gated_clk;
   logic [15:0] pair_q;
+  logic [5:0] penalty_q;
   logic [255:0] expected;
   logic [111:0] bm;
   logic [127:0] bm_penalty;
@@ -63,6 +64,12 @@ module vd_tile (
       valid_q <= {valid_q[4:0], smp_valid};
       first_q <= {first_q[2:0], smp_valid & smp_first};
     end
+  end
+
+  // The penalty changes only at a load, long before a sector's first step, so a register at
+  // the pin costs no latency and keeps the port off the add-compare-select paths.
+  always_ff @(posedge valid_gated_clk) begin
+    penalty_q <= penalty;
   end
 
   for (genvar s = 1; s <= 6; s++) begin : g_stage
@@ -101,7 +108,7 @@ module vd_tile (
     .stage_enable (stage_enable[3:1]),
     .pair         (pair_q),
     .expected     (expected),
-    .penalty      (penalty),
+    .penalty      (penalty_q),
     .bm           (bm),
     .bm_penalty   (bm_penalty)
   );

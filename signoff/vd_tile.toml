@@ -2,7 +2,7 @@ include = "signoff/vd_tile.limits.toml"
 design = "designs/vd_tile.json"
 
 [files]
-synth = "build/vd_tile/synth.v"
+synth = "build/vd_tile/1_synth.v"
 odb = "build/vd_tile/final.odb"
 gds = "build/vd_tile/final.gds"
 
@@ -34,24 +34,51 @@ name = "shift"
 sdc = ["constraints/vd_tile.shift.sdc"]
 
 # NEIGHBOR LOOP
-# Launch tile 120 ps to pm_*_out; channel 100 ps and capture 850 ps, 5% derate, 25 ps setup, 50 ps neighbor skew
-# and 15 ps clock derate stay outside: 1.25 - 0.035 - 0.126 = 1.089 ns of output delay.
+# Launch tile 140 ps to pm_*_out, channel 100 ps, capture tile 830 ps from pm_*_in, each derated by 5%
+# (constraints/vd_tile.func.sdc gives the derivation).
 [[timing.port]]
 name = ["pm_lo_out*", "pm_hi_out*"]
 modes = ["func"]
-output_ns = [0.0, 1.09]
+output_ns = [0.0, 1.07]
 
-# Capture tile 850 ps from pm_*_in: launch 120 ps and channel 100 ps derated, 50 ps skew and 15 ps clock derate
-# arrive before the pins, 0.231 + 0.050 + 0.015 = 0.296 ns of input delay.
 [[timing.port]]
 name = ["pm_lo_in*", "pm_hi_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [0.0, 0.32]
 
-# STALL
-# 450 ps from the stall pin to the clock-gate enables, derated to 472 ps, checked at the gate's clock pin, which sees
-# the edge about 60 ps early: 1.25 - 0.035 - 0.060 - 0.472 = 0.683 ns of input delay.
+# STALL AND RESET
+# 450 ps from the pin to the clock-gate enables, derated, checked at the gate's clock pin about 60 ps early.
 [[timing.port]]
-name = ["stall"]
+name = ["stall", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.68]
+
+# BROADCAST, LOAD BUS, DECISIONS AND LOCAL BEST
+# Registered at both ends; the middle channel takes 60% of the period and the tile 40%.
+[[timing.port]]
+name = ["smp_*", "ld_*", "penalty*", "edge_*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["dec*", "best_*"]
+modes = ["func"]
+output_ns = [0.0, 0.75]
+
+# SCAN
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

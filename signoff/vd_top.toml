@@ -2,7 +2,7 @@ include = "signoff/vd_top.limits.toml"
 design = "designs/vd_top.json"
 
 [files]
-synth = "build/vd_top/synth.v"
+synth = "build/vd_top/1_synth.v"
 odb = "build/vd_top/final.odb"
 gds = "build/vd_top/final.gds"
 

@@ -1,0 +1,86 @@
+# CORE
+# The core is sized from the synthesized cells, scan flops included, at the planned
+# utilization, and snapped to whole sites and rows.
+set site_width 0.054
+set row_height 0.270
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core_area [expr {$cell_area / $utilization}]
+set core_width [expr {$site_width * ceil(sqrt($core_area / $aspect) / $site_width)}]
+set core_height [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $kit/openRoad/make_tracks.tcl
+routing_layers
+
+# POWER GRID
+# M1 and M2 follow the rails, M5 straps are the tile's supply pins. M6 and above stay
+# free for the top, whose M8 straps reach the M5 pins through stacked vias.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name tile -voltage_domains CORE -pins M5
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5 -extend_to_boundary
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+pdngen
+
+# PINS
+# The neighbor pins sit at the south end of the west (lower offset) and east (higher
+# offset) edges, bit k of the input beside bit k of the output, so that facing tiles
+# meet at the same height. Every other pin faces the middle channel on the south edge.
+proc bus_bits {name} {
+  set bits {}
+  foreach port [get_ports $name\[*\]] {
+    lappend bits [get_full_name $port]
+  }
+  return [lsort -dictionary $bits]
+}
+set west {}
+foreach input [bus_bits pm_lo_in] output [bus_bits pm_lo_out] {
+  lappend west $input $output
+}
+set east {}
+foreach output [bus_bits pm_hi_out] input [bus_bits pm_hi_in] {
+  lappend east $output $input
+}
+set south {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name ni $west && $name ni $east} {
+    lappend south $name
+  }
+}
+# Neighbor pins take every second M4 track from the bottom of the core up.
+set track_pitch 0.048
+set track_offset 0.012
+set first_track [expr {int(ceil(($core_margin + 0.4 - $track_offset) / $track_pitch))}]
+proc place_edge_pins {names x} {
+  global track_pitch track_offset first_track
+  set track $first_track
+  foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list $x [expr {$track_offset + $track * $track_pitch}]] \
+      -pin_size {0.084 0.024} -force_to_die_boundary
+    incr track 2
+  }
+}
+place_edge_pins $west 0
+place_edge_pins $east $die_width
+set_io_pin_constraint -pin_names $south -region bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+global_connect

@@ -1,0 +1,51 @@
+set top vd_top
+
+# LIBRARIES
+set flavours {L SL R}
+set macros {fakeram7_128x64 fakeram_256x64 fakeregfile_64x64}
+set hardened_blocks {vd_tile}
+set slvt_repair 0
+
+# FLOORPLAN
+# The outline follows from the tiles, the macro row and these spaces (um).
+set utilization 0.52                       ;# flat: all standard cells and macros over the core
+set core_margin 2.16
+set west_margin 4.32                       ;# clock, reset, link and ring entry
+set east_margin 8.64                       ;# the tile 3 to tile 4 neighbor wires turn here
+set tile_channel 4.32                      ;# between tiles of a row
+set middle_channel 6.48                    ;# broadcast registers and ld bus
+set corridor 5.40                          ;# pass-through repeaters
+set band_gap 2.16                          ;# above the macro row
+set access_channel 6.48                    ;# between the pins of a macro pair
+set pair_gap 2.16                          ;# between the backs of two pairs
+set macro_halo 1.08
+
+# PIN SIDES
+# First match wins. The pass-through enters at the north end of the west edge and
+# leaves at the north end of the east edge.
+set pin_sides {
+  sbw_in_*  {west north_half}
+  sbw_out_* {east north_half}
+  out_*     {east south_half}
+  *         {west south_half}
+}
+
+# ROUTING
+# Signals up to M7, M8 and M9 carry power only.
+set max_signal_layer M7
+proc routing_layers {} {
+  set_routing_layers -signal M2-$::max_signal_layer -clock M4-$::max_signal_layer
+  set_global_routing_layer_adjustment M2-$::max_signal_layer 0.25
+}
+
+# PLACEMENT
+set place_density 0.60
+set place_repair_timing 1
+set place_max_displacement {80 80}  ;# um, buffers on wires that cross a tile must reach a channel
+
+# SCAN
+# Chains 0 to 31 run through the tiles. The top's own are 32 to 36 on clk_core and 37
+# on clk_ring, stitched by location after global placement.
+set scan_chains {clk_core {32 33 34 35 36} clk_ring {37}}
+set scan_not_last {*sync_q\[0\]*}
+set scan_max_length 1000

@@ -1,0 +1,7 @@
+run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,slvt_pct,record
+1,vd_tile,place,-31.0,-2793.2,3.4,0,,20116,2467.3,60.5,0.0,vd_tile_1_first_placement.rst
+2,vd_tile,place,-23.5,-1358.8,14.6,0,,21530,2621.6,59.7,0.0,vd_tile_2_flop_polarity.rst
+3,vd_tile,place,-30.6,-2316.3,1.2,0,,21770,2751.3,60.0,0.0,vd_tile_3_scan.rst
+4,vd_tile,place,-3.8,-38.8,5.4,0,,21679,2747.8,59.9,0.0,vd_tile_4_scan_sizing.rst
+5,vd_tile,cts,-17.3,-463.5,8.6,,,22484,2876.8,62.8,0.0,vd_tile_5_clock_tree.rst
+6,vd_top,place,63.3,0.0,-143.6,0,,22182,3077.8,49.4,0.0,vd_top_1_floorplan.rst
