@@ -51,7 +51,8 @@
       "+test=resets",
       "+test=config",
       "+test=stallload +stalls +dense +seed=4",
-      "+test=ring"
+      "+test=ring",
+      "+test=ties"
     ]
   },
   "spec": "doc/specification.rst",

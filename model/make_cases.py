@@ -130,6 +130,34 @@ def extreme_samples(seed, steps):
     return samples
 
 
+def tie_points():
+    """The same values at every offset. Transition group t >> 2 sits at one corner of a square around zero.
+
+    Transition 7 sits apart, where its squared errors at the first sample of tie_sectors sum to 61
+    modulo 64, so that a square a few units larger raises its branch metric by one.
+    """
+    corners = [(-20, -20), (-20, 20), (20, -20), (20, 20)]
+    values = [[corners[t >> 2][r] for t in range(16)] for r in range(2)]
+    values[0][7] = 31
+    values[1][7] = 18
+    return [values] * 5
+
+
+def tie_sectors():
+    """Short sectors whose words depend on an exact tie of path metrics at the last step.
+
+    In the one-step sector data state 3 ties through transition 7 with data state 4 and wins as the
+    lower index. In the others data states 2g and 2g + 1 tie as the best state at 24 or 36. They
+    differ in the bit of step L - 3, which the flush takes from the best state without a merge.
+    """
+    corners = [(-20, -20), (-20, 20), (20, -20), (20, 20)]
+    sectors = [[(20, 0)]]
+    for length in (3, 4):
+        for corner in corners:
+            sectors.append([(0, 0)] * (length - 1) + [corner])
+    return sectors
+
+
 # CASES
 
 def case_workload():
@@ -324,6 +352,15 @@ def case_stallload():
     return case
 
 
+def case_ties():
+    case = Case("ties")
+    case.write_set(10, tie_points())
+    case.write_config(16, 10)
+    for samples in tie_sectors():
+        case.pairs(samples)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -334,6 +371,7 @@ CASES = {
     "resets": case_resets,
     "config": case_config,
     "stallload": case_stallload,
+    "ties": case_ties,
 }
 
 
