@@ -26,6 +26,7 @@ module vd_out #(
   localparam int STALL_LEVEL = 8;
 
   logic offer_q;
+  logic [40:0] head_entry;
   logic [4:0] word_count;
   logic [31:0] word_mask;
   logic [15:0][40:0] entry;
@@ -99,9 +100,20 @@ module vd_out #(
   // The domain reset masks the offer at once, so no word is taken in the first reset cycle.
   assign out_valid = offer_q & ~core_reset;
 
+  assign head_entry = entry[read_pointer];
+
+  // out_last is a control output and is cleared with the offer, the word's fields are data.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      out_last <= 1'b0;
+    end else if (pop) begin
+      out_last <= head_entry[35];
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (pop) begin
-      {out_count, out_last, out_offset, out_data} <= entry[read_pointer];
+      {out_count, out_offset, out_data} <= {head_entry[40:36], head_entry[34:0]};
     end
   end
 

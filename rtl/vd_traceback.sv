@@ -52,15 +52,15 @@ module vd_traceback #(
   logic [1:0] issue_flush;
   logic [1:0] issue_first;
   logic [1:0] issue_decoding;
-  logic [1:0][8:0] issue_step;
-  logic [1:0][8:0] issue_left;
-  logic [1:0][1:0] issue_buffer;
-  logic [1:0][3:0] issue_block;
+  logic [8:0] issue_step [2];
+  logic [8:0] issue_left [2];
+  logic [1:0] issue_buffer [2];
+  logic [3:0] issue_block [2];
   logic [1:0] is_virtual;
   logic [1:0] need_buffer;
   logic [1:0] yield_buffer;
   logic [1:0] granted;
-  logic [1:0][1:0] grant_index;
+  logic [1:0] grant_index [2];
   logic [1:0] clash;
   logic [1:0] fire;
 
@@ -69,21 +69,21 @@ module vd_traceback #(
   logic [1:0] return_virtual;
   logic [1:0] return_best;
   logic [1:0] return_decode;
-  logic [1:0][6:0] return_position;
-  logic [1:0][1:0] return_buffer;
-  logic [1:0][7:0][23:0] read_tiles;
-  logic [1:0][5:0] current;
-  logic [1:0][23:0] tile_decisions;
-  logic [1:0][2:0] decision;
-  logic [1:0][5:0] next_state;
-  logic [1:0][5:0] state_q;
+  logic [6:0] return_position [2];
+  logic [1:0] return_buffer [2];
+  logic [7:0][23:0] read_tiles [2];
+  logic [5:0] current [2];
+  logic [23:0] tile_decisions [2];
+  logic [2:0] decision [2];
+  logic [5:0] next_state [2];
+  logic [5:0] state_q [2];
 
   // engine bit stage
   logic [1:0] write_valid;
   logic [1:0] write_offset;
   logic [1:0] write_done;
-  logic [1:0][6:0] write_position;
-  logic [1:0][1:0] write_buffer;
+  logic [6:0] write_position [2];
+  logic [1:0] write_buffer [2];
 
   // block buffers
   logic [2:0] buffer_free;
@@ -91,22 +91,22 @@ module vd_traceback #(
   logic [1:0] first_index;
   logic second_found;
   logic [1:0] second_index;
-  logic [2:0][1:0] buffer_status;
-  logic [2:0][3:0] buffer_block;
+  logic [1:0] buffer_status [3];
+  logic [3:0] buffer_block [3];
   logic [2:0] buffer_final;
-  logic [2:0][6:0] buffer_last;
-  logic [2:0][1:0] buffer_word;
-  logic [2:0][6:0] buffer_next;      // next position a fill may write, for the rewrite check
-  logic [2:0][31:0] buffer_data;
-  logic [2:0][2:0] buffer_word_offset;
-  logic [2:0][1:0] allocate_by;
+  logic [6:0] buffer_last [3];
+  logic [1:0] buffer_word [3];
+  logic [6:0] buffer_next [3];      // next position a fill may write, for the rewrite check
+  logic [31:0] buffer_data [3];
+  logic [2:0] buffer_word_offset [3];
+  logic [1:0] allocate_by [3];
   logic [2:0] allocate;
-  logic [2:0][1:0] write_hit;
+  logic [1:0] write_hit [3];
   logic [2:0] buffer_enable;
   logic [2:0] buffer_clk;
-  logic [2:0][6:0] buffer_position;
+  logic [6:0] buffer_position [3];
   logic [2:0] buffer_bit;
-  logic [2:0][2:0] buffer_offset_value;
+  logic [2:0] buffer_offset_value [3];
   logic [2:0] buffer_offset_write;
   logic [2:0] complete;
   logic [2:0] head_hit;
@@ -310,7 +310,7 @@ module vd_traceback #(
   // last valid step of each word.
   for (genvar k = 0; k < 3; k++) begin : g_buffer
     logic [127:0] bits;
-    logic [3:0][2:0] offsets;
+    logic [2:0] offsets [4];
 
     assign write_hit[k][0] = write_valid[0] & (write_buffer[0] == 2'(k));
     assign write_hit[k][1] = write_valid[1] & (write_buffer[1] == 2'(k));
@@ -344,7 +344,9 @@ module vd_traceback #(
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      buffer_status <= {FREE, FREE, FREE};
+      for (int k = 0; k < 3; k++) begin
+        buffer_status[k] <= FREE;
+      end
       next_block <= 4'd0;
     end else begin
       for (int k = 0; k < 3; k++) begin
