@@ -48,10 +48,10 @@ PLACE_INPUTS = $(LIB_SCRIPTS) flow/lib/place.tcl flow/lib/image.tcl flow/$(1)/se
 CTS_INPUTS = $(LIB_SCRIPTS) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc build/$(1)/3_place.odb $($(1)_VIEWS)
 ABSTRACT_INPUTS = $(LIB_SCRIPTS) flow/lib/abstract.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc build/$(1)/3_place.odb
 
-.PHONY: all tile top synth floorplan place cts ci check clean-tile clean-top FORCE
+.PHONY: all tile top synth floorplan place cts route final ci check clean-tile clean-top FORCE
 all: tile
-tile: build/vd_tile/3_place.odb
-top: build/vd_top/3_place.odb
+tile: build/vd_tile/final.gds build/vd_tile/abstract.done
+top: build/vd_top/final.gds
 
 # KIT VIEWS
 # The kit ships some Liberty gzipped; every tool here reads the plain text.
@@ -96,6 +96,67 @@ build/%/4_cts.sha: build/%/3_place.odb FORCE
 build/%/4_cts.odb: build/%/4_cts.sha
 	BLOCK=$* $(OPENROAD) -log build/$*/4_cts.log flow/lib/cts.tcl
 
+# ROUTING OF THE TILE
+TILE_ROUTE_INPUTS := $(LIB_SCRIPTS) flow/lib/route.tcl flow/vd_tile/setup.tcl constraints/vd_tile.func.sdc build/vd_tile/4_cts.odb
+
+build/vd_tile/5_route.sha: build/vd_tile/4_cts.odb FORCE
+	$(call stamp,$(TILE_ROUTE_INPUTS))
+
+build/vd_tile/5_route.odb: build/vd_tile/5_route.sha
+	BLOCK=vd_tile $(OPENROAD) -log build/vd_tile/5_route.log flow/lib/route.tcl
+
+# ECO OF THE ROUTED TILE
+# Timing on extracted parasitics, and the tile's own changes (flow/vd_tile/eco.tcl)
+# that need no new routing.
+TILE_ECO_INPUTS := $(LIB_SCRIPTS) flow/lib/extract.tcl flow/lib/eco.tcl flow/vd_tile/eco.tcl flow/vd_tile/setup.tcl constraints/vd_tile.func.sdc build/vd_tile/5_route.odb
+
+build/vd_tile/5_eco.sha: build/vd_tile/5_route.odb FORCE
+	$(call stamp,$(TILE_ECO_INPUTS))
+
+build/vd_tile/5_eco.odb: build/vd_tile/5_eco.sha
+	BLOCK=vd_tile STAGE=5_route $(OPENROAD) -log build/vd_tile/5_extract.log flow/lib/extract.tcl
+	BLOCK=vd_tile $(OPENROAD) -log build/vd_tile/5_eco.log flow/lib/eco.tcl
+
+# FINAL TILE
+# Fill, the final database, DEF, netlist and extracted parasitics.
+TILE_FINAL_INPUTS := $(LIB_SCRIPTS) flow/lib/finish.tcl flow/lib/image.tcl flow/vd_tile/setup.tcl constraints/vd_tile.func.sdc build/vd_tile/5_eco.odb
+
+build/vd_tile/final.sha: build/vd_tile/5_eco.odb FORCE
+	$(call stamp,$(TILE_FINAL_INPUTS))
+
+build/vd_tile/final.odb: build/vd_tile/final.sha
+	BLOCK=vd_tile STAGE=5_eco $(OPENROAD) -log build/vd_tile/6_final.log flow/lib/finish.tcl
+	BLOCK=vd_tile STAGE=final $(IMAGE) -log build/vd_tile/6_final.image.log flow/lib/image.tcl
+
+build/vd_tile/final.def build/vd_tile/final.v build/vd_tile/final.spef: build/vd_tile/final.odb ;
+
+# GDS OF THE TILE
+# KLayout finds the LEFs of its technology file relative to the DEF's folder, so the
+# file is written there. A DEF read with wrong paths loses its vias with a warning only.
+TILE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,$(VT),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/vd_tile/final.gds: build/vd_tile/final.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output build/vd_tile/klayout.lyt --reference-dir build/vd_tile --lef-files $(TILE_LEFS)
+	klayout -zz -rd design_name=vd_tile -rd in_def=build/vd_tile/final.def -rd in_files="$(TILE_CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=build/vd_tile/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/vd_tile/6_gds.log 2>&1
+
+# VIEWS OF THE FINAL TILE
+# The top is floorplanned and timed against these, so they replace the placed tile's
+# estimates of the rule below.
+TILE_VIEW_INPUTS := $(LIB_SCRIPTS) flow/lib/abstract.tcl flow/vd_tile/setup.tcl constraints/vd_tile.func.sdc build/vd_tile/final.odb build/vd_tile/final.spef
+
+build/vd_tile/abstract.sha: build/vd_tile/final.odb FORCE
+	$(call stamp,$(TILE_VIEW_INPUTS))
+
+build/vd_tile/abstract.done: build/vd_tile/abstract.sha
+	for corner in SS TT FF; do \
+	  BLOCK=vd_tile STAGE=final CORNER=$$corner $(OPENROAD) -log build/vd_tile/abstract_$$corner.log flow/lib/abstract.tcl; \
+	done
+	touch $@
+
 # ABSTRACT OF THE PLACED TILE
 # Until the tile is routed, the top is floorplanned and timed against these estimates.
 build/%/abstract.sha: build/%/3_place.odb FORCE
@@ -108,12 +169,46 @@ build/%/abstract.done: build/%/abstract.sha
 	touch $@
 
 vd_top_FLOORPLAN_DEPS := build/vd_tile/abstract.done
-vd_top_VIEWS := build/vd_tile/vd_tile.lef build/vd_tile/vd_tile_SS.lib
+vd_top_VIEWS := build/vd_tile/vd_tile.lef build/vd_tile/vd_tile_SS.lib build/vd_tile/vd_tile_FF.lib
+
+# ROUTING OF THE TOP
+TOP_ROUTE_INPUTS := $(LIB_SCRIPTS) flow/lib/route.tcl flow/vd_top/setup.tcl constraints/vd_top.func.sdc build/vd_top/4_cts.odb $(vd_top_VIEWS)
+
+build/vd_top/5_route.sha: build/vd_top/4_cts.odb FORCE
+	$(call stamp,$(TOP_ROUTE_INPUTS))
+
+build/vd_top/5_route.odb: build/vd_top/5_route.sha
+	BLOCK=vd_top $(OPENROAD) -log build/vd_top/5_route.log flow/lib/route.tcl
+
+# FINAL TOP
+TOP_FINAL_INPUTS := $(LIB_SCRIPTS) flow/lib/finish.tcl flow/lib/image.tcl flow/vd_top/setup.tcl constraints/vd_top.func.sdc build/vd_top/5_route.odb $(vd_top_VIEWS)
+
+build/vd_top/final.sha: build/vd_top/5_route.odb FORCE
+	$(call stamp,$(TOP_FINAL_INPUTS))
+
+build/vd_top/final.odb: build/vd_top/final.sha
+	BLOCK=vd_top STAGE=5_route $(OPENROAD) -log build/vd_top/6_final.log flow/lib/finish.tcl
+	BLOCK=vd_top STAGE=final $(IMAGE) -log build/vd_top/6_final.image.log flow/lib/image.tcl
+
+build/vd_top/final.def build/vd_top/final.v build/vd_top/final.spef: build/vd_top/final.odb ;
+
+# GDS OF THE TOP
+# The kit has no layout for the SRAM macros, so they stay empty cells (GDS_ALLOW_EMPTY).
+TOP_LEFS := $(TILE_LEFS) $(foreach m,$(MACROS),$(KIT)/lef/$(m).lef) build/vd_tile/vd_tile.lef
+
+build/vd_top/final.gds: build/vd_top/final.def build/vd_tile/final.gds
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output build/vd_top/klayout.lyt --reference-dir build/vd_top --lef-files $(TOP_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=vd_top -rd in_def=build/vd_top/final.def \
+	  -rd in_files="$(TILE_CELL_GDS) build/vd_tile/final.gds" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=build/vd_top/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > build/vd_top/6_gds.log 2>&1
 
 synth: build/vd_tile/1_synth.v
 floorplan: build/vd_tile/2_floorplan.odb
 place: build/vd_tile/3_place.odb
 cts: build/vd_tile/4_cts.odb
+route: build/vd_tile/5_route.odb
+final: build/vd_tile/final.gds build/vd_tile/abstract.done
 
 # CHECKS
 # The placed design and the flow's settings against the floorplan and scan targets.
@@ -139,3 +234,80 @@ clean-top:
 	rm -rf build/vd_top
 
 FORCE:
+
+# OWN SIGN-OFF CHECKS
+# Targets that the signoff command does not judge, on the final netlists, parasitics and
+# databases that it writes under its out folders.
+SIGNOFF_OUT ?= build/signoff
+CHECK_WORK := build/checks
+CHECK_THREADS := 4
+STA := sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
+final_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+FLAT_ENV = KIT_LIB=$(KIT_LIB) SIGNOFF_OUT=$(SIGNOFF_OUT) WORK=$(CHECK_WORK)/flat
+OWN_CHECKS := check-timing check-skew check-slvt check-utilization check-passthru check-xprop check-scan
+
+.PHONY: signoff signoff-vd_tile signoff-vd_top $(OWN_CHECKS)
+
+# Neighbor loop and stall net, one corner a session.
+check-timing: $(KIT_STAMP)
+	mkdir -p $(CHECK_WORK)/flat
+	status=0; \
+	for corner in SS FF; do \
+	  CORNER=$$corner $(FLAT_ENV) $(STA) scripts/flat_timing.tcl | tee $(CHECK_WORK)/flat/timing_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+check-skew: $(KIT_STAMP)
+	mkdir -p $(CHECK_WORK)/flat
+	status=0; \
+	for corner in SS FF; do \
+	  CORNER=$$corner $(FLAT_ENV) $(STA) scripts/clock_skew.tcl | tee $(CHECK_WORK)/flat/skew_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+check-slvt:
+	$(PYTHON) scripts/slvt_share.py vd_tile=$(call final_netlist,vd_tile) vd_top=$(call final_netlist,vd_top)
+
+check-utilization:
+	TILE_ODB=$(SIGNOFF_OUT)/vd_tile/layout/final.odb TOP_ODB=$(SIGNOFF_OUT)/vd_top/layout/final.odb \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/utilization.tcl | grep -v '^\[INFO'
+
+check-passthru: $(KIT_STAMP)
+	$(PYTHON) scripts/passthru_stages.py --netlist $(call final_netlist,vd_top) --kit-lib $(KIT_LIB)
+
+# Four-state RTL run; XPROP_ARGS=+no_reset shows it failing.
+check-xprop:
+	mkdir -p $(CHECK_WORK)/xprop
+	rm -f $(CHECK_WORK)/xprop/xprop.vvp $(CHECK_WORK)/xprop/xprop.log
+	iverilog -g2012 -s xprop_tb -o $(CHECK_WORK)/xprop/xprop.vvp scripts/xprop_icg.sv \
+	  $(filter-out macros/%,$(vd_top_FILES)) $(wildcard macros/*.sv) scripts/xprop_tb.sv \
+	  2> $(CHECK_WORK)/xprop/iverilog.log || { grep -i error $(CHECK_WORK)/xprop/iverilog.log | head; exit 1; }
+	vvp -n $(CHECK_WORK)/xprop/xprop.vvp $(XPROP_ARGS) | tee $(CHECK_WORK)/xprop/xprop.log
+	grep -q '^xprop: PASS' $(CHECK_WORK)/xprop/xprop.log
+
+# Every chain of both final netlists; SCAN_ARGS=--cut shows it failing.
+check-scan:
+	status=0; \
+	$(PYTHON) scripts/scan_shift.py --design $(call final_netlist,vd_tile) --chains build/vd_tile/scan_chains.txt \
+	  --top vd_tile --work $(CHECK_WORK)/scan/vd_tile --threads $(CHECK_THREADS) $(SCAN_ARGS) || status=1; \
+	$(PYTHON) scripts/scan_shift.py --design $(call final_netlist,vd_top) --chains build/vd_top/scan_chains.txt \
+	  --top vd_top --block vd_tile=$(call final_netlist,vd_tile),build/vd_tile/scan_chains.txt \
+	  --work $(CHECK_WORK)/scan/vd_top --threads $(CHECK_THREADS) $(SCAN_ARGS) || status=1; \
+	exit $$status
+
+# SIGN-OFF
+# Both levels to GDS, the signoff command on each, then every own check. A failing step
+# does not stop the later ones, and the target fails if any failed. Every step is a
+# sub-make, so that make -n runs none of them.
+signoff-vd_tile signoff-vd_top: signoff-%:
+	signoff run -j $(THREADS) signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+
+signoff:
+	start=$$(date +%s); \
+	status=0; \
+	$(MAKE) build/vd_tile/final.gds build/vd_top/final.gds || status=1; \
+	if [ $$status = 0 ]; then \
+	  for step in signoff-vd_tile signoff-vd_top $(OWN_CHECKS); do $(MAKE) $$step || status=1; done; \
+	fi; \
+	echo "signoff: wall time $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
+	exit $$status

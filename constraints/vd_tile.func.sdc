@@ -6,8 +6,12 @@ set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # MODE
-# Scan shift is off in the functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# The flow (flow_scan_free) leaves scan_en free, so that repair buffers its net and the
+# shift paths get hold repair.
+if {![info exists ::flow_scan_free]} {
+  # Scan shift is off in the functional mode.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -16,7 +20,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The tile's timing views (timing_views) leave the clock port's driver out, since
+# write_timing_model would add its delay to every arc.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk_core]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

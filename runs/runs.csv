@@ -5,3 +5,10 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 4,vd_tile,place,-3.8,-38.8,5.4,0,,21679,2747.8,59.9,0.0,vd_tile_4_scan_sizing.rst
 5,vd_tile,cts,-17.3,-463.5,8.6,,,22484,2876.8,62.8,0.0,vd_tile_5_clock_tree.rst
 6,vd_top,place,63.3,0.0,-143.6,0,,22182,3077.8,49.4,0.0,vd_top_1_floorplan.rst
+7,vd_tile,cts,-1.4,-3.6,8.6,,,21952,2836.1,63.4,0.0,vd_tile_6_clock_gates.rst
+8,vd_tile,cts,-9.6,-62.6,9.8,,,21462,2749.1,61.4,0.0,vd_tile_6_clock_gates.rst
+9,vd_tile,route,-24.4,-266.6,15.0,0,6,,,,0.0,vd_tile_7_route.rst
+10,vd_tile,final,-5.4,-5.4,8.3,0,0,22085,2801.1,63.1,2.1,vd_tile_7_route.rst
+11,vd_top,place,90.7,0.0,,1694,,22421,3079.2,51.8,0.0,vd_top_2_outline.rst
+12,vd_top,place,35.6,0.0,16.2,423,,22251,3067.8,52.8,0.0,vd_top_2_outline.rst
+13,vd_top,cts,,,-152.0,,,,,,,vd_top_3_clock_tree.rst

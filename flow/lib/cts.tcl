@@ -18,6 +18,9 @@ repair_clock_nets
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
+if {[info exists clock_wire_layer]} {
+  set_wire_rc -clock -layer $clock_wire_layer
+}
 estimate_parasitics -placement
 
 # REPAIR

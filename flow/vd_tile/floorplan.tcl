@@ -78,8 +78,22 @@ proc place_edge_pins {names x} {
 }
 place_edge_pins $west 0
 place_edge_pins $east $die_width
+# The M5 supply straps reach the south edge, and a pin beside one shorts to it or
+# breaks its spacing. Each strap keeps 0.1 um clear on both sides.
+set strap_clearance 0.1
+set excluded {}
+foreach net {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      set left [expr {[ord::dbu_to_microns [$wire xMin]] - $strap_clearance}]
+      set right [expr {[ord::dbu_to_microns [$wire xMax]] + $strap_clearance}]
+      lappend excluded -exclude [format "bottom:%.3f-%.3f" $left $right]
+    }
+  }
+}
 set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L

@@ -1,8 +1,8 @@
 set top vd_tile
 
 # LIBRARIES
-# LVT maps the logic, the RTL's clock gates are RVT, SLVT is for repair only.
-set flavours {L SL R}
+# LVT maps the logic and the clock gates, SLVT is for repair only.
+set flavours {L SL}
 set macros {}
 set hardened_blocks {}
 set slvt_repair 0
@@ -28,6 +28,10 @@ proc routing_layers {} {
   set_routing_layers -signal M2-$::max_signal_layer -clock M4-$::max_signal_layer
   set_global_routing_layer_adjustment M2-$::max_signal_layer 0.25
 }
+# Hold is repaired at global route 15 ps beyond the SDC's 10 ps of uncertainty. Flat
+# timing at the top reads hold inside a block 4 to 6 ps worse than the block alone, and
+# the global route's estimate differs from extraction by a few ps more.
+set route_hold_margin 15
 
 # PLACEMENT
 set place_density 0.68
@@ -35,7 +39,10 @@ set place_repair_timing 1
 set place_max_displacement {27 27}  ;# um, the detailed placer's usual window of 500 sites and 100 rows
 
 # SCAN
-# Four chains on clk_core, stitched by location after global placement.
+# Four chains on clk_core, stitched by location after global placement. The flow reads
+# the functional SDC with scan_en free, so that its net gets buffers and the shift paths
+# get hold repair. Sign-off holds it at 0 in the functional mode.
+set flow_scan_free 1
 set scan_chains {clk_core {0 1 2 3}}
 set scan_not_last {*sync_q\[0\]*}
 set scan_max_length 1000

@@ -7,18 +7,20 @@ set hardened_blocks {vd_tile}
 set slvt_repair 0
 
 # FLOORPLAN
-# The outline follows from the tiles, the macro row and these spaces (um).
+# The outline follows from the tiles, the macros and these spaces (um). The rows of
+# logic above the survivor macros set the height, and with it the flat utilization.
 set utilization 0.52                       ;# flat: all standard cells and macros over the core
 set core_margin 2.16
-set west_margin 4.32                       ;# clock, reset, link and ring entry
+set access_channel 8.64                    ;# between macro pins and their neighbors, rows survive the halos
 set east_margin 8.64                       ;# the tile 3 to tile 4 neighbor wires turn here
 set tile_channel 4.32                      ;# between tiles of a row
-set middle_channel 6.48                    ;# broadcast registers and ld bus
-set corridor 5.40                          ;# pass-through repeaters
-set band_gap 2.16                          ;# above the macro row
-set access_channel 6.48                    ;# between the pins of a macro pair
-set pair_gap 2.16                          ;# between the backs of two pairs
+set middle_channel 4.32                    ;# broadcast registers and ld bus
+set corridor 4.32                          ;# pass-through flops and repeaters
+set band_logic 9.72                        ;# rows above the survivor macros
+set column_gap 2.16                        ;# between the table and the FIFO in the west column
+set pair_gap 2.16                          ;# between the backs of two survivor pairs
 set macro_halo 1.08
+set region_length 54.0                     ;# pass-through stages along the corridor
 
 # PIN SIDES
 # First match wins. The pass-through enters at the north end of the west edge and
@@ -33,15 +35,22 @@ set pin_sides {
 # ROUTING
 # Signals up to M7, M8 and M9 carry power only.
 set max_signal_layer M7
+# M6 is the only horizontal layer over the tiles and the macros, where the survivor
+# and table buses cross, so M6 and M7 keep more of their tracks.
 proc routing_layers {} {
   set_routing_layers -signal M2-$::max_signal_layer -clock M4-$::max_signal_layer
-  set_global_routing_layer_adjustment M2-$::max_signal_layer 0.25
+  set_global_routing_layer_adjustment M2-M5 0.20
+  set_global_routing_layer_adjustment M6-$::max_signal_layer 0.10
 }
 
 # PLACEMENT
 set place_density 0.60
 set place_repair_timing 1
 set place_max_displacement {80 80}  ;# um, buffers on wires that cross a tile must reach a channel
+
+# ROUTE
+# Hold is repaired at both corners with this margin (ps) beyond the SDC's 10 ps.
+set route_hold_margin 5
 
 # SCAN
 # Chains 0 to 31 run through the tiles. The top's own are 32 to 36 on clk_core and 37

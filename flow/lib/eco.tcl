@@ -1,0 +1,23 @@
+source flow/lib/common.tcl
+
+read_kit {SS FF}
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+
+# PARASITICS OF THE ROUTED DATABASE
+# Extracted in a session of their own (flow/lib/extract.tcl), which keeps the router's
+# patches in this one.
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_route.spef
+}
+report_timing_summary $reports/5_eco.before.timing.rpt
+
+# CHANGES
+source flow/$block/eco.tcl
+
+# REPORTS
+report_timing_summary $reports/5_eco.timing.rpt
+report_cells $reports/5_eco.cells.rpt
+write_db $build/5_eco.odb
