@@ -306,3 +306,49 @@ The plan's first split of the loop (120, 100 and 850 ps) left the launch tile
 16 ps short after the first clock tree, because each path metric register
 drives pins on both the west and the east edge, while the capture side kept
 35 ps. The split was moved by 20 ps. The loop's total is unchanged.
+
+Floorplan
+---------
+
+The outline is fixed at RTL freeze from the measured areas. Every macro stands
+upright (R0, R180, MX or MY), because the fins and gates of a FinFET process run
+in one direction, so the 42 um table macro cannot share the 21.6 um survivor
+row without making the whole south band 42 um tall.
+
+- Tiles in two rows of four. The north row runs west to east (tiles 0 to 3, R0),
+  the south row east to west (tiles 4 to 7, R180), so tile 3 stands above tile 4
+  and every neighbor pair faces across one channel. Row channels are 4.32 um and
+  carry only neighbor wires. The 192 wires from tile 3 to tile 4 turn in the
+  8.64 um east margin.
+- West column: the table macro in the south-west corner and the FIFO macro
+  above it, both MY, facing an 8.64 um access channel. The link, ring, clock,
+  reset and test pins enter the west edge above the FIFO.
+- South band: the twelve survivor macros in bank order, six pairs with their
+  pins facing across 8.64 um channels, and 9.72 um of logic rows above them for
+  the best search, traceback and output. out_* leave the east edge.
+- Middle channel (4.32 um): the broadcast registers and the ld bus. Every tile
+  pin that is not a neighbor pin faces it.
+- North corridor (4.32 um): the pass-through's first stage at the west end, its
+  second stage at the east end, the bus on M6 and M7 over the north tiles.
+- Layers: tiles M1 to M5 with supply pins on M5; top signals up to M7; M8 and
+  M9 carry power only and reach the tiles' M5 pins and the macros' M4 pins
+  through stacked vias.
+
+=========================  ==================================================
+Item                       Size (um)
+=========================  ==================================================
+tile die                   77.868 x 61.290, 60% of its core at synthesis
+core width                 16.72 column + 8.64 channel + 4 x 77.868 tiles +
+                           3 x 4.32 channels + 8.64 east margin = 358.452
+core height                21.6 macros + 9.72 logic rows + 2 x 61.29 tiles +
+                           4.32 middle channel + 4.32 corridor = 162.54
+core                       358.452 x 162.540 = 58,263 um2, 2.21:1
+die                        362.772 x 166.860
+=========================  ==================================================
+
+The flat utilization counts all standard cells of the top and of the eight
+tiles plus the macros, over the top's core: 2,928 + 8 x 2,801.1 + 5,270 =
+30,606 um2, or 52.5%. The placement tool's figure, which counts each tile's
+whole footprint, is 79.6%. The width is set by the four tiles and the west
+column, so 2.21:1 is as close to 2:1 as this structure allows. At 2:1 the same
+area would be 341 um wide.
