@@ -12,3 +12,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 11,vd_top,place,90.7,0.0,,1694,,22421,3079.2,51.8,0.0,vd_top_2_outline.rst
 12,vd_top,place,35.6,0.0,16.2,423,,22251,3067.8,52.8,0.0,vd_top_2_outline.rst
 13,vd_top,cts,,,-152.0,,,,,,,vd_top_3_clock_tree.rst
+14,vd_top,cts,39.1,,-152.5,,,,,,,vd_top_4_clock_taps.rst
