@@ -42,7 +42,8 @@ Findings
      - serious
      - Three block buffers.
      - ``test=lengths``; an RTL assertion that no buffer bit is rewritten
-       before its word has left.
+       before its word has left; the bench's bound of 300 cycles from a
+       sector's last pair to its last word.
    * - R4
      - Interpolation end points need w0 = 256, which Q0.8 cannot hold, and
        k = N-1 reads a sixth point.
@@ -74,7 +75,8 @@ Findings
      - The engine reads first in the cycle after the last write of its block;
        a traceback reads 255 steps.
      - RTL assertion that no two accesses meet on one bank, active in every
-       bench run, including ``test=workload`` (266 blocks at full rate).
+       bench run, including ``test=workload`` (266 blocks at full rate) and
+       ``test=sweep`` under long output holds.
    * - R8
      - The ring has no ready output, so shifts right after rst_ring_n rises are
        lost silently.

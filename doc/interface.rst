@@ -233,7 +233,9 @@ shift         test_mode 1, scan_en 1, clk_core and clk_ring at 100 MHz
 ============  ============================================================
 
 With scan_en high every flop takes its scan input and every clock gate is
-open. Chain lengths and order are given in the run records of each layout.
+open. ASAP7 scan flops have only an inverting output, so a chain of odd length
+shows the complement of its input at scan_out. Chain lengths and order are
+written by the layout flow beside each database.
 
 Tile ports
 ----------
