@@ -42,7 +42,7 @@ if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 LIB_SCRIPTS := flow/lib/common.tcl flow/lib/scan.tcl
-SYNTH_INPUTS = flow/synth/synth.tcl flow/synth/store_inverted.v $($(1)_FILES)
+SYNTH_INPUTS = flow/synth/synth.tcl $($(1)_FILES)
 FLOORPLAN_INPUTS = $(LIB_SCRIPTS) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc build/$(1)/1_synth.v $($(1)_VIEWS)
 PLACE_INPUTS = $(LIB_SCRIPTS) flow/lib/place.tcl flow/lib/image.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc build/$(1)/2_floorplan.odb $($(1)_VIEWS)
 CTS_INPUTS = $(LIB_SCRIPTS) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc build/$(1)/3_place.odb $($(1)_VIEWS)

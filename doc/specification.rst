@@ -349,6 +349,10 @@ die                        362.772 x 166.860
 The flat utilization counts all standard cells of the top and of the eight
 tiles plus the macros, over the top's core: 2,928 + 8 x 2,801.1 + 5,270 =
 30,606 um2, or 52.5%. The placement tool's figure, which counts each tile's
-whole footprint, is 79.6%. The width is set by the four tiles and the west
+whole footprint, is 79.6%.
+
+These figures rest on the routed tile of record 10. The tile of record 15 keeps
+the RTL's register polarity in every flop and measures 79.596 x 62.640 um, so
+the outline is to be derived again on it. The width is set by the four tiles and the west
 column, so 2.21:1 is as close to 2:1 as this structure allows. At 2:1 the same
 area would be 341 um wide.

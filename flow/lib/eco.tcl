@@ -19,5 +19,6 @@ source flow/$block/eco.tcl
 
 # REPORTS
 report_timing_summary $reports/5_eco.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco.electrical.rpt
 report_cells $reports/5_eco.cells.rpt
 write_db $build/5_eco.odb

@@ -10,6 +10,17 @@ apply_dont_use
 # Ports get buffers, so that every pin sees one known cell from either side.
 buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The registers that the block's floorplan locked (path_metric_registers) are free
+# again for repair and legalization. Taps are locked too, and stay so.
+if {[info exists path_metric_registers]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"
+        && [regexp $path_metric_registers [string map {\\ {}} [$inst getName]]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 scan_stitch $scan_chains
 estimate_parasitics -placement
 

@@ -17,9 +17,13 @@ estimate_parasitics -global_routing
 # REPAIR ON ROUTED PARASITICS
 # Hold is repaired at both corners with route_hold_margin beyond the SDC's 10 ps, which
 # covers the estimate's error and the few ps that flat timing at the top loses inside
-# the tile.
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# the tile. Slew and capacitance are repaired with 20% to spare, since extraction read a
+# net of 68 loads 11% slower than the global route's estimate.
+repair_design -slew_margin 20 -cap_margin 20
+if {![info exists route_setup_margin]} {
+  set route_setup_margin 0
+}
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement

@@ -57,11 +57,10 @@ delete {t:$print}
 splitnets
 yosys rename -wire {t:$*dff*} {t:$_*DFF*}
 opt_clean -purge
-# ASAP7's flops have only QN. Storing the complement puts the inverter on the data
-# side, where ABC merges it into the logic, instead of after every flop.
+# ASAP7's flops have only QN, so dfflibmap puts an inverter after each, which ABC
+# merges into the logic behind it where it can. Every flop stores the RTL register's
+# value, as the register-by-register comparison with the RTL needs.
 dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 01
-techmap -max_iter 1 -map flow/synth/store_inverted.v
-simplemap
 dfflibmap -liberty [lsearch -inline $map_libs *SEQ*] {*}$dont_use_args
 opt
 

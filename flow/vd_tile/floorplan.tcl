@@ -98,3 +98,62 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 global_connect
+
+# PATH METRIC REGISTERS
+# Each path metric register drives a pin on the west and on the east edge, and the
+# placer put some near one edge, 70 um from the other. They are placed at mid-width,
+# each in the row of its pins' height, and locked while global placement arranges the
+# ACS logic around them.
+set block [ord::get_db_block]
+set core_center [ord::microns_to_dbu [expr {$core_margin + $core_width / 2}]]
+set pin_base [ord::microns_to_dbu [expr {$track_offset + $first_track * $track_pitch}]]
+set pin_step [ord::microns_to_dbu [expr {4 * $track_pitch}]]
+set rows [dict create]
+foreach row [$block getRows] {
+  dict set rows [lindex [$row getOrigin] 1] $row
+}
+set row_starts [lsort -integer [dict keys $rows]]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set locked 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp $path_metric_registers $name -> state bit]} continue
+  set pin_y [expr {$pin_base + (12 * $state + $bit) * $pin_step}]
+  set row_y [lindex $row_starts 0]
+  foreach start $row_starts {
+    if {abs($start - $pin_y) < abs($row_y - $pin_y)} {
+      set row_y $start
+    }
+  }
+  set row [dict get $rows $row_y]
+  set site [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set taken [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]
+  # Nearest free slot to the middle, alternating right and left.
+  for {set step 0} {$step < 200} {incr step} {
+    set offset [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+    set x [expr {$core_center + $offset - ($core_center - [lindex [$row getOrigin] 0]) % $site}]
+    set free 1
+    foreach span $taken {
+      if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} break
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus LOCKED
+  dict lappend occupied $row_y [list $x [expr {$x + $width}]]
+  incr locked
+}
+if {$locked != 96} {
+  utl::error FLW 40 "$locked path metric registers found, 96 expected"
+}
+puts "floorplan: $locked path metric registers locked at mid-width"

@@ -32,11 +32,18 @@ proc routing_layers {} {
 # timing at the top reads hold inside a block 4 to 6 ps worse than the block alone, and
 # the global route's estimate differs from extraction by a few ps more.
 set route_hold_margin 15
+# Setup is repaired at global route with 20 ps to spare. After the tree, 185 of the 230
+# endpoints within 20 ps are neighbor outputs, which extraction read about 6 ps slower
+# than the global route's estimate in the previous routed tile.
+set route_setup_margin 20
 
 # PLACEMENT
 set place_density 0.68
 set place_repair_timing 1
 set place_max_displacement {27 27}  ;# um, the detailed placer's usual window of 500 sites and 100 rows
+# Path metric registers, which drive pins on both the west and the east edge. The
+# floorplan locks them at mid-width, and placement frees them after global placement.
+set path_metric_registers {^u_acs\.g_state\[([0-9])\]\.pm_q\[([0-9]+)\]}
 
 # SCAN
 # Four chains on clk_core, stitched by location after global placement. The flow reads

@@ -6,34 +6,35 @@ readers, on a trellis of 8 data states times 8 reader-offset states. It is built
 in ASAP7 as one hardened tile per offset state (`vd_tile`), placed eight times
 under the top level `vd_top`, which holds the sample FIFO, the response table
 and interpolator, the survivor memory with traceback, the output, the
-configuration ring and a 264-bit pass-through bus: about 199,000 cells and 14
+configuration ring and a 264-bit pass-through bus: about 210,000 cells and 14
 SRAM macros.
 
 ![vd_top placed](runs/vd_top_layout.png)
 
 **The design is not signed off.** The tile is routed and its last sign-off run
-ends SIGNOFF OPEN with three items pending. The top is placed on its frozen
-outline, but its clock tree is not closed, so it has no routed database yet.
-Every open item stands in `signoff/pending` with its figure.
+ends SIGNOFF OPEN with one item pending, the tap distance, whose flow fix is in
+but not yet rebuilt. The top is placed, but its clock tree is not closed, so it
+has no routed database yet. Every open item stands in `signoff/pending` with its
+figure.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: WNS -5.4 ps (one neighbor output), hold +8.3 ps at FF; top: placed WNS +35.6 ps | tile sign-off run and `runs/vd_tile_7_route.rst`, 2d9a8e6; top record 12, 2d9a8e6 |
-| cells | about 191,000 | 8 x 22,085 + 22,251 = 198,931 | tile final, top placed, 2d9a8e6 |
+| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +4.4 ps, hold +10.4 ps; top: placed WNS +35.6 ps | tile sign-off run, record 15; top record 12 |
+| cells | about 191,000 | 8 x 23,464 + 22,251 = 209,963 | tile record 15, top record 12 |
 | sector of 34,000 steps | 34,500 cycles | 34,278 | bench `test=workload`, 3eb05cb |
 | latency, sample to decided bit | 560 cycles | 527 | bench `test=workload`, 3eb05cb |
 | stall run matches unstalled run | bit for bit | all 12 runs match the model | bench, 3eb05cb |
-| tile utilization | 60% | 60% at sizing, 62.6% routed | tile sign-off run, 2d9a8e6 |
-| top utilization, flat | 52% | 52.5% (tool's figure 79.6%) | `runs/vd_top_2_outline.rst`, 2d9a8e6 |
-| SLVT share | 28% a level | tile 2.1%, top 0% | tile sign-off run, top record 12, 2d9a8e6 |
-| clock skew at the flops | 100 ps, top and tiles | tile alone 21 ps; top not built | tile sign-off run, 2d9a8e6 |
-| static IR drop | 3% (tile 1%, top 2%) | tile 0.24%; top not run | tile sign-off run, 2d9a8e6 |
-| clock-pin slew at TT | 60 ps | tile 38.9 ps | tile sign-off run, 2d9a8e6 |
+| tile utilization | 60% | 60% at sizing, 63.4% routed | tile record 15 |
+| top utilization, flat | 52% | 52.5% on the tile of record 10 (tool's figure 79.6%); not yet re-derived for the tile of record 15 | top record 12 |
+| SLVT share | 28% a level | tile 1.0%, top 0% | tile record 15, top record 12 |
+| clock skew at the flops | 100 ps, top and tiles | tile alone 27 ps; top not built | tile record 15 |
+| static IR drop | 3% (tile 1%, top 2%) | tile 0.16%; top not run | tile record 15 |
+| clock-pin slew at TT | 60 ps | tile 41.4 ps | tile record 15 |
 | mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 of 30, 19 of 20 | `signoff --only mutants`, b3e215e |
 | coverage | 90% lines and branches | top 99.7% and 99.4%; tile 100% | `signoff --only coverage`, b3e215e |
-| sign-off | SIGNOFF PASS at both levels | tile OPEN (rtl, slack, electrical); top not run | `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels | tile OPEN (placement: taps); top not run | `signoff/pending`, `runs/signoff.csv` |
 
 ## Tools
 
@@ -72,10 +73,12 @@ reruns when the content of its inputs changes.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3eb05cb with the outline derived in the
-specification, section Floorplan: a core of 358.452 x 162.540 um for 52.5% flat
-utilization. Later RTL changes need a reason from a report, a review or a failing
-test.
+The RTL is frozen at commit 3eb05cb. Later RTL changes need a reason from a
+report, a review or a failing test. The outline in the specification, section
+Floorplan (a core of 358.452 x 162.540 um for 52.5% flat utilization), was
+derived on the tile of record 10. The tile of record 15 keeps the RTL's register
+polarity, which adds 1,330 inverters and grows its die to 79.596 x 62.640 um, so
+the top's outline must be derived again on it before the top is rebuilt.
 
 ## Open items
 
@@ -84,9 +87,11 @@ test.
   runs out of buffers (`runs/vd_top_3_clock_tree.rst`). Routing, GDS, the top's
   whole sign-off run, IR drop, flat timing and skew across the hierarchy wait for
   it.
-- Tile: one neighbor output 5.4 ps over the launch tile's 140 ps, one net over
-  the slew limit, and the RTL comparison, which does not follow the complement
-  that synthesis stores in most flops.
+- Tile: 336 cells up to 52.4 um from a tap (limit 30 um) in record 15, because
+  the placement step unlocked the taps with the path metric registers. The flow
+  now unlocks only the registers and the placed tile passes the tap check, but
+  the tile has not been routed and signed off again with the fix.
+- Top outline: to be derived again for the larger tile of record 15.
 - The plan's budget split of the neighbor loop moved 20 ps to the launch tile
   (specification, section Timing budgets).
 - Mutant survivors that no port-level test reaches are explained in the run
