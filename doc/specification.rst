@@ -324,7 +324,7 @@ row without making the whole south band 42 um tall.
   above it, both MY, facing an 8.64 um access channel. The link, ring, clock,
   reset and test pins enter the west edge above the FIFO.
 - South band: the twelve survivor macros in bank order, six pairs with their
-  pins facing across 8.64 um channels, and 9.72 um of logic rows above them for
+  pins facing across 8.64 um channels, and 12.69 um of logic rows above them for
   the best search, traceback and output. out_* leave the east edge.
 - Middle channel (4.32 um): the broadcast registers and the ld bus. Every tile
   pin that is not a neighbor pin faces it.
@@ -337,22 +337,21 @@ row without making the whole south band 42 um tall.
 =========================  ==================================================
 Item                       Size (um)
 =========================  ==================================================
-tile die                   77.868 x 61.290, 60% of its core at synthesis
-core width                 16.72 column + 8.64 channel + 4 x 77.868 tiles +
-                           3 x 4.32 channels + 8.64 east margin = 358.452
-core height                21.6 macros + 9.72 logic rows + 2 x 61.29 tiles +
-                           4.32 middle channel + 4.32 corridor = 162.54
-core                       358.452 x 162.540 = 58,263 um2, 2.21:1
-die                        362.772 x 166.860
+tile die                   79.596 x 62.640, 60% of its core at synthesis
+core width                 16.72 column + 8.64 channel + 4 x 79.596 tiles +
+                           3 x 4.32 channels + 8.64 east margin = 365.344,
+                           365.364 on the 0.054 um site grid
+core height                21.6 macros + 12.69 logic rows + 2 x 62.64 tiles +
+                           4.32 middle channel + 4.32 corridor = 168.21
+core                       365.364 x 168.210 = 61,458 um2, 2.17:1
+die                        369.684 x 172.530
 =========================  ==================================================
 
 The flat utilization counts all standard cells of the top and of the eight
-tiles plus the macros, over the top's core: 2,928 + 8 x 2,801.1 + 5,270 =
-30,606 um2, or 52.5%. The placement tool's figure, which counts each tile's
-whole footprint, is 79.6%.
-
-These figures rest on the routed tile of record 10. The tile of record 15 keeps
-the RTL's register polarity in every flop and measures 79.596 x 62.640 um, so
-the outline is to be derived again on it. The width is set by the four tiles and the west
-column, so 2.21:1 is as close to 2:1 as this structure allows. At 2:1 the same
-area would be 341 um wide.
+tiles plus the macros, over the top's core. The logic rows above the survivor
+macros take the height that 52% leaves, at least 9.72 um. On the synthesized top
+and the routed tile of record 16 (2,971.0 um2 before fill) this gives
+2,928 + 8 x 2,971.0 + 5,270 = 31,966 um2, or 52.0%. The placement tool's
+figure, which counts each tile's whole footprint, is 78.2%. The width is set by
+the four tiles and the west column, so 2.17:1 is as close to 2:1 as this
+structure allows.

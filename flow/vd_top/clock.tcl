@@ -1,76 +1,415 @@
-# LEAF NETS OF A CLOCK TREE
-# Follows the tree from its root through buffers only, so that polarity is kept and
-# gated branches are left out. A leaf net drives flops and no buffer; the one whose
-# driver stands nearest the target instance is returned.
-proc nearest_leaf_net {root target} {
-  set box [$target getBBox]
-  set target_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set target_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best NULL
-  set best_distance inf
-  set nets [list $root]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set drives_flops 0
-    set drives_buffers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        set drives_buffers 1
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-        set drives_flops 1
+set db_block [ord::get_db_block]
+set clock_net [[$db_block findBTerm clk_core] getNet]
+set ring_net [[$db_block findBTerm clk_ring] getNet]
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc new_cell {master_name name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set x [expr {$x - [$master getWidth] / 2}]
+  set y [expr {$y - [$master getHeight] / 2}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+proc is_register {master} {
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+proc bin_of {iterm} {
+  lassign [iterm_xy $iterm] x y
+  return "[expr {$x / $::bin_width}]_[expr {$y / $::bin_height}]"
+}
+proc nearest_to_centre {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [iterm_xy $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $pins]}]
+  set centre_y [expr {$sum_y / [llength $pins]}]
+  set best inf
+  foreach iterm $pins {
+    lassign [iterm_xy $iterm] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set spot [list $x $y]
+    }
+  }
+  return $spot
+}
+
+# SINKS
+# Flops of clk_core are gathered by location into bins, each with a buffer of its
+# own. The bins, the clock gates, the tiles and the SRAMs are the branches that our
+# trunk feeds.
+set bin_width [ord::microns_to_dbu 60.0]
+set bin_height [ord::microns_to_dbu 56.0]
+set memory_pins {}
+set gate_pins {}
+set tile_pins {}
+set bins [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set master [[$iterm getInst] getMaster]
+  if {[string match fake* [$master getName]]} {
+    lappend memory_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gate_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend tile_pins $iterm
+  } else {
+    dict lappend bins [bin_of $iterm] $iterm
+  }
+}
+
+# CLOCK GATE CLONES
+# A gate whose registers spread over several bins is cloned, one gate a bin, each with
+# the original's enable and test enable. A single tree below a gate that reaches across
+# the survivor row spread its registers over 92 ps. Bins of fewer than eight registers
+# stay with the largest.
+set clones {}
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  set gated [[output_iterm $gate] getNet]
+  set groups [dict create]
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal] && [is_register [[$load getInst] getMaster]]} {
+      dict lappend groups [bin_of $load] $load
+    }
+  }
+  set largest ""
+  dict for {key pins} $groups {
+    if {$largest eq "" || [llength $pins] > [llength [dict get $groups $largest]]} {
+      set largest $key
+    }
+  }
+  foreach key [dict keys $groups] {
+    if {$key ne $largest && [llength [dict get $groups $key]] < 8} {
+      dict lappend groups $largest {*}[dict get $groups $key]
+      dict unset groups $key
+    }
+  }
+  foreach key [dict keys $groups] {
+    if {$key eq $largest} continue
+    set pins [dict get $groups $key]
+    set clone [new_cell [[$gate getMaster] getName] [$gate getName]_$key {*}[nearest_to_centre $pins]]
+    foreach pin [$gate getITerms] {
+      set name [[$pin getMTerm] getName]
+      if {[$pin isInputSignal] && $name ne "CLK" && [$pin getNet] ne "NULL"} {
+        [$clone findITerm $name] connect [$pin getNet]
       }
     }
-    set driver [$net getFirstOutput]
-    if {!$drives_flops || $drives_buffers || $driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    [$clone findITerm CLK] connect $clock_net
+    set net [new_net [$gated getName]_$key]
+    [output_iterm $clone] connect $net
+    foreach load $pins {
+      $load disconnect
+      $load connect $net
     }
-  }
-  if {$best eq "NULL"} {
-    utl::error FLW 40 "no leaf net of [$root getName] drives flops"
-  }
-  return $best
-}
-
-# SRAM CLOCK PINS
-# The tree builder puts SRAMs and tiles on one macro tree, which clocks the SRAMs
-# well before the flops that they talk to. Their clock pins therefore leave the net
-# while the tree is built, and join the nearest leaf net of the register tree after.
-set clock_net [[[ord::get_db_block] findBTerm clk_core] getNet]
-set memory_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match fake* [[$inst getMaster] getName]]} continue
-  foreach pin [$inst getITerms] {
-    if {[$pin getNet] eq $clock_net} {
-      lappend memory_clock_pins $pin
-      $pin disconnect
-    }
+    lappend clones [$clone findITerm CLK]
   }
 }
+lappend gate_pins {*}$clones
+puts "clock: [llength $clones] gate clones, [llength $gate_pins] gates"
 
-# CLOCK TREE
-# Clock wires are estimated on M5 (about 19 ohm/um), not at the platform's average of
-# 51. The tiles are macro sinks whose insertion delay (min and max_clock_tree_path in
-# their Liberty) the builder subtracts, so that the flops inside the tiles and the
-# top's flops see the edge together.
+# BIN BUFFERS
+# Each stands on the flop nearest its bin's centroid, which is a row position.
+set bin_buffers {}
+foreach key [lsort [dict keys $bins]] {
+  set pins [dict get $bins $key]
+  set spot [nearest_to_centre $pins]
+  set net [new_net clock_bin_$key]
+  set buffer [new_cell BUFx4_ASAP7_75t_L clock_bin_$key {*}$spot]
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $clock_net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend bin_buffers $buffer
+}
+
+# TREES BELOW THE BRANCHES
+# One call builds the bins' trees, one below each clock gate, and clk_ring. A Tcl
+# list of escaped names reaches the builder with its braces, so the names are joined
+# with spaces. The derate of 0 keeps the builder from balancing these nets against
+# each other with delay buffers on clk_core.
+set tree_nets [list [$ring_net getName]]
+foreach buffer $bin_buffers {
+  lappend tree_nets [[[$buffer findITerm Y] getNet] getName]
+}
+foreach iterm [concat $gate_pins [$ring_net getITerms]] {
+  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+  set gated [[output_iterm [$iterm getInst]] getNet]
+  if {$gated ne "NULL"} {
+    lappend tree_nets [$gated getName]
+  }
+}
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
-  -balance_levels
+  -delay_buffer_derate 0
 
-foreach pin $memory_clock_pins {
-  set leaf [nearest_leaf_net $clock_net [$pin getInst]]
-  $pin connect $leaf
-  puts "clock: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$leaf getName]"
+# REGISTERS OF A BRANCH
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_register $master]} {
+        lappend found [pin_name $iterm]
+      } elseif {![$master isBlock]} {
+        set output [output_iterm $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# TILE INSERTION DELAY
+# The slow view's clock tree paths (rising edge); the tile's flops see the edge that
+# much after its pin.
+proc tile_insertion {} {
+  set file [open build/vd_tile/vd_tile_SS.lib]
+  set text [read $file]
+  close $file
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 41 "vd_tile_SS.lib has no ${kind}_clock_tree_path"
+    }
+    set $kind $value
+  }
+  return [list $min $max]
+}
+lassign [tile_insertion] tile_min tile_max
+
+# BRANCHES
+# root is the pin that the branch's delay line drives.
+set branches {}
+foreach buffer $bin_buffers {
+  lappend branches [dict create name [$buffer getName] root [$buffer findITerm A] \
+    registers [registers_below [[$buffer findITerm Y] getNet]] early 0.0 late 0.0]
+}
+foreach iterm $gate_pins {
+  lappend branches [dict create name [[$iterm getInst] getName] root $iterm \
+    registers [registers_below [[output_iterm [$iterm getInst]] getNet]] early 0.0 late 0.0]
+}
+foreach iterm $tile_pins {
+  lappend branches [dict create name [[$iterm getInst] getName] root $iterm \
+    registers {} early $tile_min late $tile_max]
+}
+# An SRAM samples its inputs with 50 ps of hold at every corner, so its clock comes
+# 60 ps before the registers' edge. Its inputs then need no hold buffers, and its read
+# data (218 ps after the clock) gains the same time.
+foreach iterm $memory_pins {
+  lappend branches [dict create name [pin_name $iterm] root $iterm registers {} early 60.0 late 60.0]
+}
+
+# TRUNK
+# A buffered H-tree along the middle channel, from a root buffer at the clock pin to
+# four leaves, one over each column of tiles. Every branch hangs on the leaf of its
+# column through a tap buffer of its own, so that a change below the tap leaves the
+# other branches' arrivals as they were.
+set south_top 0
+set north_bottom inf
+set columns {}
+foreach iterm $tile_pins {
+  set box [[$iterm getInst] getBBox]
+  if {[[$iterm getInst] getOrient] eq "R180"} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set columns [lsort -integer $columns]
+set trunk_y [expr {($south_top + $north_bottom) / 2}]
+lassign [[$db_block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
+set root_x [expr {[[$db_block getCoreArea] xMin] + [ord::microns_to_dbu 1.0]}]
+set centre_x [expr {([lindex $columns 0] + [lindex $columns 3]) / 2}]
+set west_x [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
+set east_x [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
+
+proc trunk_buffer {name master x y input} {
+  set inst [new_cell $master clock_trunk_$name $x $y]
+  set net [new_net clock_trunk_$name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+set root [trunk_buffer root BUFx16f_ASAP7_75t_L $root_x $pin_y $clock_net]
+set feed [trunk_buffer feed BUFx16f_ASAP7_75t_L [expr {($root_x + $centre_x) / 2}] $trunk_y $root]
+set centre [trunk_buffer centre BUFx16f_ASAP7_75t_L $centre_x $trunk_y $feed]
+set west [trunk_buffer west BUFx16f_ASAP7_75t_L $west_x $trunk_y $centre]
+set east [trunk_buffer east BUFx16f_ASAP7_75t_L $east_x $trunk_y $centre]
+set leaves {}
+foreach column $columns side [list $west $west $east $east] index {0 1 2 3} {
+  lappend leaves [list $column [trunk_buffer leaf_$index BUFx12f_ASAP7_75t_L $column $trunk_y $side]]
+}
+
+# DELAY LINES
+# A line of BUFx2 stands at the branch's root pin, between it and whatever net feeds it.
+proc set_delay_line {branch stages} {
+  set root [dict get $branch root]
+  set label [dict get $branch label]
+  set current [dict get $branch stages]
+  set block [ord::get_db_block]
+  # Take the old line out.
+  for {set stage $current} {$stage > 0} {incr stage -1} {
+    set inst [$block findInst clock_delay_${label}_$stage]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    $root disconnect
+    $root connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  lassign [iterm_xy $root] x y
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set inst [new_cell BUFx2_ASAP7_75t_L clock_delay_${label}_$stage $x $y]
+    set input [$root getNet]
+    set output [new_net clock_delay_${label}_$stage]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $root disconnect
+    $root connect $output
+  }
+  dict set branch stages $stages
+  return $branch
+}
+
+# TAPS
+set tapped {}
+foreach branch $branches {
+  set root [dict get $branch root]
+  lassign [iterm_xy $root] x y
+  set best inf
+  foreach leaf $leaves {
+    lassign $leaf column net
+    if {abs($x - $column) < $best} {
+      set best [expr {abs($x - $column)}]
+      set leaf_net $net
+      set leaf_x $column
+    }
+  }
+  set name [dict get $branch name]
+  regsub -all {[^A-Za-z0-9]+} $name _ name
+  set tap [new_cell BUFx6f_ASAP7_75t_L clock_tap_$name $leaf_x $trunk_y]
+  set net [new_net clock_tap_$name]
+  [$tap findITerm A] connect $leaf_net
+  [$tap findITerm Y] connect $net
+  $root connect $net
+  dict set branch label $name
+  dict set branch stages 0
+  lappend tapped [set_delay_line $branch 1]
+}
+set branches $tapped
+
+# ARRIVALS
+# A branch's window runs from the earliest to the latest register it clocks, at the
+# slow corner. A tile's window is its pin's arrival plus the clock tree paths of its view.
+proc branch_window {branch} {
+  set registers [dict get $branch registers]
+  if {[llength $registers]} {
+    set early inf
+    set late -inf
+    foreach pin $registers {
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      set early [expr {min($early, $arrival)}]
+      set late [expr {max($late, $arrival)}]
+    }
+  } else {
+    set arrival [get_property [get_pins [pin_name [dict get $branch root]]] arrival_max_rise]
+    set early [expr {$arrival + [dict get $branch early]}]
+    set late [expr {$arrival + [dict get $branch late]}]
+  }
+  return [list $early $late]
+}
+proc report_branches {branches target} {
+  set all_early inf
+  set all_late -inf
+  foreach branch $branches {
+    lassign [branch_window $branch] early late
+    set all_early [expr {min($all_early, $early)}]
+    set all_late [expr {max($all_late, $late)}]
+    puts [format "clock branch %-48s %4d registers %2d stages %6.1f to %6.1f ps, middle %+6.1f" \
+      [dict get $branch label] [llength [dict get $branch registers]] [dict get $branch stages] \
+      $early $late [expr {($early + $late) / 2 - $target}]]
+  }
+  puts [format "clock: all registers and tiles %.1f to %.1f ps (%.1f ps)" $all_early $all_late [expr {$all_late - $all_early}]]
+}
+proc update_clock_timing {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# BALANCE
+# The latest middle of any branch's window sets the target. Every branch gets the
+# delay stages that bring the middle of its window there, measured again after each pass.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+update_clock_timing
+set target -inf
+set middles {}
+foreach branch $branches {
+  lassign [branch_window $branch] early late
+  lappend middles [expr {($early + $late) / 2}]
+  set target [expr {max($target, ($early + $late) / 2)}]
+}
+report_branches $branches $target
+foreach name {root feed centre west east leaf_0 leaf_1 leaf_2 leaf_3} {
+  puts [format "clock trunk %-8s %6.1f ps" $name [get_property [get_pins clock_trunk_$name/Y] arrival_max_rise]]
+}
+set stage_delay 17.0
+foreach pass {1 2 3 4} {
+  set updated {}
+  foreach branch $branches middle $middles {
+    set stages [expr {max(1, [dict get $branch stages] + round(($target - $middle) / $stage_delay))}]
+    lappend updated [set_delay_line $branch $stages]
+  }
+  set branches $updated
+  update_clock_timing
+  set middles {}
+  foreach branch $branches {
+    lassign [branch_window $branch] early late
+    lappend middles [expr {($early + $late) / 2}]
+  }
+  puts "clock: balance pass $pass"
+  report_branches $branches $target
 }

@@ -38,6 +38,26 @@ proc dbu {value} {
   return [ord::microns_to_dbu $value]
 }
 
+# FLAT UTILIZATION
+# Standard cells of the top and of the eight tiles, and the macros, over the core. The
+# tile's cell area comes from its latest database before fill. The logic rows above the
+# survivor macros take up what the target leaves, at least band_logic.
+set cells 0.0
+foreach inst [$db_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "vd_tile"} {
+    set cells [expr {$cells + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set tile_cells 0.0
+foreach stage {3_place 4_cts 5_route 5_eco} {
+  set report build/vd_tile/reports/$stage.cells.rpt
+  if {[file exists $report]} {
+    set tile_cells [lindex [exec head -1 $report] 3]
+    set tile_stage $stage
+  }
+}
+
 # OUTLINE
 # Two rows of four tiles over one row of survivor macros. The table (42 um) and the
 # FIFO (28 um) are taller than a survivor macro, so they stand in a column at the
@@ -49,7 +69,10 @@ lassign [master_size fakeram_256x64] table_width table_height
 lassign [master_size fakeregfile_64x64] fifo_width fifo_height
 set column_width [expr {max($table_width, $fifo_width)}]
 set core_width [snap [expr {$column_width + $access_channel + 4 * $tile_width + 3 * $tile_channel + $east_margin}] 0.054]
-set core_height [snap [expr {$survivor_height + $band_logic + 2 * $tile_height + $middle_channel + $corridor}] 0.270]
+set fixed_height [expr {$survivor_height + 2 * $tile_height + $middle_channel + $corridor}]
+set band_logic [expr {max($band_logic, ($cells + 8 * $tile_cells) / $utilization / $core_width - $fixed_height)}]
+set core_height [snap [expr {$fixed_height + $band_logic}] 0.270]
+set band_logic [expr {$core_height - $fixed_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -145,24 +168,6 @@ if {[llength $west_stage] != 264 || [llength $east_stage] != 264} {
 keep_in_region passthru_west $west_stage $core_left $corridor_y [expr {$core_left + $region_length}] $core_top
 keep_in_region passthru_east $east_stage [expr {$core_right - $region_length}] $corridor_y $core_right $core_top
 
-# FLAT UTILIZATION
-# Standard cells of the top and of the eight tiles, and the macros, over the core. The
-# tile's cell area comes from its latest database.
-set cells 0.0
-foreach inst [$db_block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne "vd_tile"} {
-    set cells [expr {$cells + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-}
-set tile_cells 0.0
-foreach stage {3_place 4_cts 5_route final} {
-  set report build/vd_tile/reports/$stage.cells.rpt
-  if {[file exists $report]} {
-    set tile_cells [lindex [exec head -1 $report] 3]
-    set tile_stage $stage
-  }
-}
 set core_area [expr {$core_width * $core_height}]
 puts [format "core %.3f x %.3f um (%.0f um2, %.2f:1), flat utilization %.1f%% with the tile at %s, %.1f%% by the tool's count (target %.0f%%)" \
   $core_width $core_height $core_area [expr {$core_width / $core_height}] \

@@ -8,7 +8,7 @@ set slvt_repair 0
 
 # FLOORPLAN
 # The outline follows from the tiles, the macros and these spaces (um). The rows of
-# logic above the survivor macros set the height, and with it the flat utilization.
+# logic above the survivor macros take the height that the flat utilization leaves.
 set utilization 0.52                       ;# flat: all standard cells and macros over the core
 set core_margin 2.16
 set access_channel 8.64                    ;# between macro pins and their neighbors, rows survive the halos
@@ -16,7 +16,7 @@ set east_margin 8.64                       ;# the tile 3 to tile 4 neighbor wire
 set tile_channel 4.32                      ;# between tiles of a row
 set middle_channel 4.32                    ;# broadcast registers and ld bus
 set corridor 4.32                          ;# pass-through flops and repeaters
-set band_logic 9.72                        ;# rows above the survivor macros
+set band_logic 9.72                        ;# least rows above the survivor macros
 set column_gap 2.16                        ;# between the table and the FIFO in the west column
 set pair_gap 2.16                          ;# between the backs of two survivor pairs
 set macro_halo 1.08
