@@ -29,9 +29,10 @@ proc instances_named {pattern} {
 proc snap {value grid} {
   return [expr {$grid * ceil($value / $grid - 1e-9)}]
 }
+# place_macro moves a macro by less than a track so that its pins lie on the top's
+# tracks, mirrored or not. A tile pin off the tracks found no access point (DRT-0073).
 proc place_fixed {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 proc dbu {value} {
@@ -174,6 +175,16 @@ puts [format "core %.3f x %.3f um (%.0f um2, %.2f:1), flat utilization %.1f%% wi
   [expr {100.0 * ($cells + 8 * $tile_cells) / $core_area}] $tile_stage \
   [expr {100.0 * ($cells + 8 * $tile_width * $tile_height) / $core_area}] [expr {100.0 * $utilization}]]
 
+# TAPS
+# Tapcell cuts the rows at the macros and their halos, and the power grid's rails
+# then follow the rows that are left. Built the other way round, the rails ran
+# through the tiles, over the tiles' own rails of the other supply. Rows shorter than
+# 6 um are removed, so the channels between tiles of a row, which carry only the
+# neighbor wires, get no cells. Placement blockages there would also count as fixed
+# cells inside every region and make the placer diverge.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 6
+
 # POWER GRID
 # M1 and M2 follow the rails and reach M5 straps; M8 (horizontal) and M9 (vertical)
 # carry the supply over everything. M8 stays narrow because the via stacks under it
@@ -229,10 +240,3 @@ foreach name [ports_matching *] {
 set_io_pin_constraint -pin_names $west_pins -region left:$west_span
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
-# TAPS
-# Rows shorter than 6 um are removed, so the channels between tiles of a row, which
-# carry only the neighbor wires, get no cells. Placement blockages there would also
-# count as fixed cells inside every region and make the placer diverge.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 6
-global_connect
