@@ -14,3 +14,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 13,vd_top,cts,,,-152.0,,,,,,,vd_top_3_clock_tree.rst
 14,vd_top,cts,39.1,,-152.5,,,,,,,vd_top_4_clock_taps.rst
 15,vd_tile,final,4.4,0.0,10.4,0,0,23464,2970.1,63.9,1.0,vd_tile_8_rerun.rst
+16,vd_tile,final,2.5,0.0,10.3,0,0,23453,2971.0,63.9,1.0,vd_tile_9_taps.rst

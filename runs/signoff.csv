@@ -1,15 +1,15 @@
 name,figure,value
 vd_tile,bench_latency_cycles,527
 vd_tile,bench_sector_cycles,34278
-vd_tile,cell_area_um2,2970.14
+vd_tile,cell_area_um2,2971.01
 vd_tile,core_area_um2,4683.33
 vd_tile,die_area_um2,4985.89
 vd_tile,excepted_endpoints,0
 vd_tile,exceptions,2
-vd_tile,hold_slack_ns,0.010419
+vd_tile,hold_slack_ns,0.010329
 vd_tile,period_ns,1.25
-vd_tile,power_mw,6.03894
-vd_tile,setup_slack_ns,0.004367
+vd_tile,power_mw,6.03925
+vd_tile,setup_slack_ns,0.00252
 vd_tile,synth_cells,22596
 vd_tile,timed_endpoints,6430
-vd_tile,wire_length_um,117509
+vd_tile,wire_length_um,117517
