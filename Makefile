@@ -105,17 +105,17 @@ build/vd_tile/5_route.sha: build/vd_tile/4_cts.odb FORCE
 build/vd_tile/5_route.odb: build/vd_tile/5_route.sha
 	BLOCK=vd_tile $(OPENROAD) -log build/vd_tile/5_route.log flow/lib/route.tcl
 
-# ECO OF THE ROUTED TILE
-# Timing on extracted parasitics, and the tile's own changes (flow/vd_tile/eco.tcl)
-# that need no new routing.
-TILE_ECO_INPUTS := $(LIB_SCRIPTS) flow/lib/extract.tcl flow/lib/eco.tcl flow/vd_tile/eco.tcl flow/vd_tile/setup.tcl constraints/vd_tile.func.sdc build/vd_tile/5_route.odb
+# ECO OF A ROUTED LEVEL
+# Timing on extracted parasitics, and the level's own changes (flow/LEVEL/eco.tcl).
+# The tile's need no new routing; the top's are routed incrementally.
+ECO_INPUTS = $(LIB_SCRIPTS) flow/lib/extract.tcl flow/lib/eco.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc build/$(1)/5_route.odb $($(1)_VIEWS)
 
-build/vd_tile/5_eco.sha: build/vd_tile/5_route.odb FORCE
-	$(call stamp,$(TILE_ECO_INPUTS))
+build/%/5_eco.sha: build/%/5_route.odb FORCE
+	$(call stamp,$(call ECO_INPUTS,$*))
 
-build/vd_tile/5_eco.odb: build/vd_tile/5_eco.sha
-	BLOCK=vd_tile STAGE=5_route $(OPENROAD) -log build/vd_tile/5_extract.log flow/lib/extract.tcl
-	BLOCK=vd_tile $(OPENROAD) -log build/vd_tile/5_eco.log flow/lib/eco.tcl
+build/%/5_eco.odb: build/%/5_eco.sha
+	BLOCK=$* STAGE=5_route $(OPENROAD) -log build/$*/5_extract.log flow/lib/extract.tcl
+	BLOCK=$* $(OPENROAD) -log build/$*/5_eco.log flow/lib/eco.tcl
 
 # FINAL TILE
 # Fill, the final database, DEF, netlist and extracted parasitics.
@@ -181,13 +181,13 @@ build/vd_top/5_route.odb: build/vd_top/5_route.sha
 	BLOCK=vd_top $(OPENROAD) -log build/vd_top/5_route.log flow/lib/route.tcl
 
 # FINAL TOP
-TOP_FINAL_INPUTS := $(LIB_SCRIPTS) flow/lib/finish.tcl flow/lib/image.tcl flow/vd_top/setup.tcl constraints/vd_top.func.sdc build/vd_top/5_route.odb $(vd_top_VIEWS)
+TOP_FINAL_INPUTS := $(LIB_SCRIPTS) flow/lib/finish.tcl flow/lib/image.tcl flow/vd_top/setup.tcl constraints/vd_top.func.sdc build/vd_top/5_eco.odb $(vd_top_VIEWS)
 
-build/vd_top/final.sha: build/vd_top/5_route.odb FORCE
+build/vd_top/final.sha: build/vd_top/5_eco.odb FORCE
 	$(call stamp,$(TOP_FINAL_INPUTS))
 
 build/vd_top/final.odb: build/vd_top/final.sha
-	BLOCK=vd_top STAGE=5_route $(OPENROAD) -log build/vd_top/6_final.log flow/lib/finish.tcl
+	BLOCK=vd_top STAGE=5_eco $(OPENROAD) -log build/vd_top/6_final.log flow/lib/finish.tcl
 	BLOCK=vd_top STAGE=final $(IMAGE) -log build/vd_top/6_final.image.log flow/lib/image.tcl
 
 build/vd_top/final.def build/vd_top/final.v build/vd_top/final.spef: build/vd_top/final.odb ;

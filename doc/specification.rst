@@ -355,3 +355,33 @@ and the routed tile of record 16 (2,971.0 um2 before fill) this gives
 figure, which counts each tile's whole footprint, is 78.2%. The width is set by
 the four tiles and the west column, so 2.17:1 is as close to 2:1 as this
 structure allows.
+
+Place_macro puts every macro on the top's routing tracks, which moves it by
+less than one track from these figures. The tiles' pins then lie on the M4
+and M5 tracks, mirrored or not.
+
+Clock tree of the top
+---------------------
+
+The tree builder, given the whole of clk_core, balanced the tiles and the
+clock gates on one macro tree and spread the top's flops over 526 ps. We build
+the tree's upper part ourselves (flow/vd_top/clock.tcl) and leave only the
+trees below its branches to the builder.
+
+- Trunk: BUFx16f buffers from a root at the clk_core pin along the middle
+  channel to four BUFx12f leaves, one over each column of tiles.
+- Branches: the ungated flops in bins of 60 x 56 um, each bin with a buffer and
+  a tree below it; every clock gate with the tree below it; the eight tiles'
+  clk_core pins; the SRAMs' clock pins. A gate whose registers lie in several
+  bins is cloned, one gate a bin, each clone with the original's enable and
+  test enable.
+- Every branch hangs on the leaf of its column through a BUFx6f tap and a
+  delay line of BUFx2 cells at its root. The tap keeps a change in one line
+  from moving the other branches.
+- The lines are set at SS on placement parasitics, so that the middle of each
+  branch's window lands on the latest branch's middle. A register branch's
+  window spans its flops' arrivals. A tile's window is its pin's arrival plus
+  its view's clock tree paths (112 to 150 ps at SS).
+- An SRAM samples its inputs with 50 ps of hold at every corner, so its clock
+  pin is aimed 60 ps before the registers' edge.
+- clk_ring, 26 flops and two gates at the west edge, is left to the builder.

@@ -15,3 +15,6 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 14,vd_top,cts,39.1,,-152.5,,,,,,,vd_top_4_clock_taps.rst
 15,vd_tile,final,4.4,0.0,10.4,0,0,23464,2970.1,63.9,1.0,vd_tile_8_rerun.rst
 16,vd_tile,final,2.5,0.0,10.3,0,0,23453,2971.0,63.9,1.0,vd_tile_9_taps.rst
+17,vd_top,place,24.4,0.0,,0,,,,52.0,0.0,vd_top_5_clock_trunk.rst
+18,vd_top,cts,4.1,0.0,10.0,,,27665,3554.6,,0.0,vd_top_5_clock_trunk.rst
+19,vd_top,route,-9.8,-9.8,-38.3,0,,,,,0.0,vd_top_5_clock_trunk.rst

@@ -11,30 +11,30 @@ SRAM macros.
 
 ![vd_top placed](runs/vd_top_layout.png)
 
-**The design is not signed off.** The tile is routed and its last sign-off run
-ends SIGNOFF OPEN with one item pending, the tap distance, whose flow fix is in
-but not yet rebuilt. The top is placed, but its clock tree is not closed, so it
-has no routed database yet. Every open item stands in `signoff/pending` with its
-figure.
+**The design is not signed off.** The tile passes its whole sign-off run
+(SIGNOFF PASS, record 16). The top now has its own clock tree and is through
+global routing, but its first detailed route and ECO stage have not yet given a
+GDS, so the top has no sign-off run. Every open item stands in `signoff/pending`
+with its figure.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +4.4 ps, hold +10.4 ps; top: placed WNS +35.6 ps | tile sign-off run, record 15; top record 12 |
-| cells | about 191,000 | 8 x 23,464 + 22,251 = 209,963 | tile record 15, top record 12 |
+| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +2.5 ps, hold +10.3 ps (sign-off); top: +4.1 ps after the tree, -9.8 ps setup and -38.3 ps hold after global routing | tile sign-off, record 16; top records 18, 19 |
+| cells | about 191,000 | 8 x 23,453 + 27,665 = 215,289 | tile record 16, top record 18 (after the tree) |
 | sector of 34,000 steps | 34,500 cycles | 34,278 | bench `test=workload`, 3eb05cb |
 | latency, sample to decided bit | 560 cycles | 527 | bench `test=workload`, 3eb05cb |
 | stall run matches unstalled run | bit for bit | all 12 runs match the model | bench, 3eb05cb |
-| tile utilization | 60% | 60% at sizing, 63.4% routed | tile record 15 |
-| top utilization, flat | 52% | 52.5% on the tile of record 10 (tool's figure 79.6%); not yet re-derived for the tile of record 15 | top record 12 |
-| SLVT share | 28% a level | tile 1.0%, top 0% | tile record 15, top record 12 |
-| clock skew at the flops | 100 ps, top and tiles | tile alone 27 ps; top not built | tile record 15 |
-| static IR drop | 3% (tile 1%, top 2%) | tile 0.16%; top not run | tile record 15 |
-| clock-pin slew at TT | 60 ps | tile 41.4 ps | tile record 15 |
+| tile utilization | 60% | 60% at sizing, 63.9% routed | tile record 16 |
+| top utilization, flat | 52% | 52.0% on the tile of record 16, core 365.364 x 168.210 um (tool's figure 78.2%) | floorplan, 6d8fbfd |
+| SLVT share | 28% a level | tile 1.0%, top 0% | tile record 16, top record 18 |
+| clock skew at the flops | 100 ps, top and tiles | tile alone 27.1 ps; top registers and tile windows 52 ps at SS on placement parasitics, not yet measured on routed wires | tile record 16, top record 18 |
+| static IR drop | 3% (tile 1%, top 2%) | tile 0.19%; top not run | tile record 16 |
+| clock-pin slew at TT | 60 ps | tile 43.4 ps | tile record 16 |
 | mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 of 30, 19 of 20 | `signoff --only mutants`, b3e215e |
 | coverage | 90% lines and branches | top 99.7% and 99.4%; tile 100% | `signoff --only coverage`, b3e215e |
-| sign-off | SIGNOFF PASS at both levels | tile OPEN (placement: taps); top not run | `signoff/pending`, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top not run | `runs/signoff.csv`, `signoff/pending` |
 
 ## Tools
 
@@ -75,23 +75,26 @@ reruns when the content of its inputs changes.
 
 The RTL is frozen at commit 3eb05cb. Later RTL changes need a reason from a
 report, a review or a failing test. The outline in the specification, section
-Floorplan (a core of 358.452 x 162.540 um for 52.5% flat utilization), was
-derived on the tile of record 10. The tile of record 15 keeps the RTL's register
-polarity, which adds 1,330 inverters and grows its die to 79.596 x 62.640 um, so
-the top's outline must be derived again on it before the top is rebuilt.
+Floorplan, is derived on the routed tile of record 16: a core of
+365.364 x 168.210 um for 52.0% flat utilization, 2.17:1.
 
 ## Open items
 
-- Top clock tree: the tree builder balances the top's 36 clock gates on the
-  tiles' macro tree and spreads the top's flops over 526 ps, and hold repair then
-  runs out of buffers (`runs/vd_top_3_clock_tree.rst`). Routing, GDS, the top's
-  whole sign-off run, IR drop, flat timing and skew across the hierarchy wait for
-  it.
-- Tile: 336 cells up to 52.4 um from a tap (limit 30 um) in record 15, because
-  the placement step unlocked the taps with the path metric registers. The flow
-  now unlocks only the registers and the placed tile passes the tap check, but
-  the tile has not been routed and signed off again with the fix.
-- Top outline: to be derived again for the larger tile of record 15.
+- Top layout: the first detailed route ended its passes with about 20 markers
+  on M5, and the ECO stage (hold and setup repair on extracted parasitics,
+  routed incrementally) has not run yet, so there is no top GDS and no top
+  sign-off run (`runs/vd_top_5_clock_trunk.rst`).
+- Top clock tree: legalization pushed the corridor's tree buffers to the ends of
+  the pass-through regions, so the east stage's scan hops miss hold by 41.1 ps
+  at FF after the tree stage. The delay lines are set on placement parasitics,
+  and after global routing the corridor's bins drift further apart.
+- Top timing after global routing: scan_out paths in func mode miss setup by
+  9.8 ps, because a chain ends on the far side of the die from its pin.
+- Own checks on final layouts (flat timing, hierarchy skew, utilization,
+  pass-through, scan shift through the top) wait for the top's sign-off run.
+- `make signoff` from a clean checkout of f1cbf54 built the tile to GDS and views
+  in 44 minutes and the top to its clock tree in 52, and was stopped in the
+  top's detailed route after 2 h 20 min, so its wall time is not recorded.
 - The plan's budget split of the neighbor loop moved 20 ps to the launch tile
   (specification, section Timing budgets).
 - Mutant survivors that no port-level test reaches are explained in the run
