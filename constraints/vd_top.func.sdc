@@ -7,9 +7,13 @@ set_clock_uncertainty -setup 35 [get_clocks {clk_core clk_ring}]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_ring}]
 
 # MODE
-# Functional mode: no test bypass, no scan shift.
+# Functional mode: no test bypass, no scan shift. The flow (flow_scan_free) leaves
+# scan_en free, so that repair buffers its net of 3,742 pins and the shift paths get
+# hold repair.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::flow_scan_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

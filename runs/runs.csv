@@ -18,3 +18,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 17,vd_top,place,24.4,0.0,,0,,,,52.0,0.0,vd_top_5_clock_trunk.rst
 18,vd_top,cts,4.1,0.0,10.0,,,27665,3554.6,,0.0,vd_top_5_clock_trunk.rst
 19,vd_top,route,-9.8,-9.8,-38.3,0,,,,,0.0,vd_top_5_clock_trunk.rst
+20,vd_top,final,-18.2,-18.2,-7.1,0,18,,,,0.0,vd_top_5_clock_trunk.rst

@@ -90,10 +90,86 @@ setup by 9.8 ps. The new ECO stage (flow/vd_top/eco.tcl) repairs hold with
 -allow_setup_violations and then setup on extracted parasitics, and routes its
 changes incrementally.
 
-Detailed routing reached 25 markers after 30 passes, all on M5 (shorts and
-spacing), and the last passes ran ten minutes each.
+Detailed routing took 2 h 40 min (64 passes, the last ones about ten minutes
+each) and ended with 18 markers, all on M5: 16 shorts and 2 spacing errors. All
+lie at y = 103.3 to 103.7 um, the bottom edge of the north tiles, at x = 74,
+79.4, 155, 160.4, 165.8, 236, 241.4, 246.8, 322.4, 327.8 and 333.2 um, that is
+every 5.4 um, the pitch of the top's M5 straps::
 
-Not done in this run: the ECO stage, fill and GDS of the top, the top's
-sign-off run, flat timing and skew across the hierarchy on the routed
+    violation type: Short
+        bbox = (154.9920, 103.5240) - (155.0160, 103.6590) on Layer M5
+    violation type: Short
+        bbox = (160.4640, 103.3330) - (160.4880, 103.3440) on Layer M5
+
+The core grid's M5 straps run through the middle channel up to the tiles'
+edge, where the tiles' M5 pins leave on the same layer. Stopping the straps at
+the tiles' halo, as the rails already stop, removes the conflict; that needs a
+new floorplan and route.
+
+ECO
+---
+
+The route stage wrote its database, and the finishing stage of that make run
+gave a filled database and a GDS from it. On the extracted parasitics the
+misses are far smaller than the global route's estimate showed:
+
+=================================  ===================  ===================
+Figure (flow, SS and FF loaded)    after global route   extracted, before ECO
+=================================  ===================  ===================
+setup WNS                          -9.8 ps              -17.9 ps (scan_out)
+hold, worst                        -75.3 ps             -7.1 ps (ld_addr[0])
+hold endpoints                     366                  19
+=================================  ===================  ===================
+
+The ECO stage repaired them with 16 hold buffers (worst hold +5.5 ps) and two
+flavour swaps on the scan_out[16] path, and took the wires off the 39 nets
+that changed. Its detailed route then stopped with DRT-1231 on a moved scan
+flop's SE pin (u_table.product_high_q[68], on scan_en), so no ECO database was
+written. flow/vd_top/eco.tcl now catches that stop and routes every signal
+net again on its guides, as a chip of this size needed elsewhere; that path
+has not run yet.
+
+Partial sign-off of the routed top
+----------------------------------
+
+We ran ``signoff run --only slack,clocks,ir,electrical,power`` on the filled
+database and GDS of the route stage (before the ECO). It is no sign-off run.
+
+::
+
+    FAIL  clocks       16 of 17 items passed, 164 s
+            fail pending/*: nothing fails under the pending row vd_top:clocks: remove the row
+    OPEN  slack        37 of 42 items passed, 60 s
+            fail output_setup/func/SS: -0.018178 ns, g_tile[4].u_tile/scan_out[0] to scan_out[16]
+            fail hold/func/FF: -0.007099 ns, u_table.product_word_q[0]$_DFF_P_/QN to ld_addr[0]$_DFF_P_/D;
+                 9 of 10563 endpoints miss
+    OPEN  electrical   7 of 13 items passed, 60 s
+            fail slew/func/SS: 3747 pins over; worst u_out.g_entry[2].stored[24]$_DFF_P_/SE 138.1 ns
+
+=================================  ==================================
+Figure (sign-off, routed top)      value
+=================================  ==================================
+clocks check                       passes every item
+clock skew                         69.0 ps
+port skew                          39.1 ps
+clock-pin slew at TT               37.5 ps
+mean clock arrival, clk_core       280.8 ps SS, 206.2 TT, 163.8 FF
+setup slack, func                  -18.2 ps SS, +134.2 TT, +227.2 FF
+hold slack, func                   +0.1 ps SS, -4.4 TT, -7.1 FF
+=================================  ==================================
+
+The clocks check passes, so its pending row goes. Three faults of our own
+showed, each now fixed in the flow but not yet rebuilt:
+
+- The flow read the functional SDC with scan_en held at 0, so repair never
+  buffered its 3,742 pins and the SE pins see 138 ns of slew. The top's SDC now
+  leaves scan_en free in the flow (flow_scan_free), as the tile's does.
+- Power and IR drop did not run: Yosys refused the final netlist, since our
+  bin buffers and their nets shared names (clock_bin_0_0). The trunk's, taps',
+  bins' and delay lines' nets now end in _output.
+- Hold at FF and the scan_out setup miss are what the ECO stage repaired on the
+  flow's timing before its route stopped.
+
+Not done in this run: the top's whole sign-off run, flat timing and skew across the hierarchy on the routed
 layouts. Rebalancing the delay lines on global-route parasitics, before hold
 repair, is the next change to the clock stage.

@@ -26,6 +26,8 @@ proc new_cell {master_name name x y} {
   $inst setPlacementStatus PLACED
   return $inst
 }
+# A net never takes the name of a cell: Yosys, which reads the final netlist in
+# sign-off, refuses a cell and a wire of one name.
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -141,7 +143,7 @@ set bin_buffers {}
 foreach key [lsort [dict keys $bins]] {
   set pins [dict get $bins $key]
   set spot [nearest_to_centre $pins]
-  set net [new_net clock_bin_$key]
+  set net [new_net clock_bin_${key}_output]
   set buffer [new_cell BUFx4_ASAP7_75t_L clock_bin_$key {*}$spot]
   [$buffer findITerm Y] connect $net
   [$buffer findITerm A] connect $clock_net
@@ -264,7 +266,7 @@ set east_x [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
 
 proc trunk_buffer {name master x y input} {
   set inst [new_cell $master clock_trunk_$name $x $y]
-  set net [new_net clock_trunk_$name]
+  set net [new_net clock_trunk_${name}_output]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   return $net
@@ -303,7 +305,7 @@ proc set_delay_line {branch stages} {
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set inst [new_cell BUFx2_ASAP7_75t_L clock_delay_${label}_$stage $x $y]
     set input [$root getNet]
-    set output [new_net clock_delay_${label}_$stage]
+    set output [new_net clock_delay_${label}_${stage}_output]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     $root disconnect
@@ -330,7 +332,7 @@ foreach branch $branches {
   set name [dict get $branch name]
   regsub -all {[^A-Za-z0-9]+} $name _ name
   set tap [new_cell BUFx6f_ASAP7_75t_L clock_tap_$name $leaf_x $trunk_y]
-  set net [new_net clock_tap_$name]
+  set net [new_net clock_tap_${name}_output]
   [$tap findITerm A] connect $leaf_net
   [$tap findITerm Y] connect $net
   $root connect $net

@@ -59,7 +59,18 @@ puts "eco: [llength $changed] routed nets lose their wires"
 global_route -end_incremental
 # The first route left a few M5 markers at tile pins that no later pass removed, so
 # the ECO's route stops after eight passes instead of the router's 64.
-detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1 -droute_end_iter 8
+# On a routed database the router can stop with DRT-1231 on a moved cell's pin
+# (here the SE pin of a scan flop on scan_en). Every signal net then loses its wires
+# and is routed again on its guides.
+if {[catch {detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1 -droute_end_iter 8} error]} {
+  puts "eco: detailed route stopped ($error), routing every signal net again"
+  foreach net [$db_block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1 -droute_end_iter 8
+}
 check_antennas -report_file $reports/5_eco.antenna.rpt
 global_connect
 check_supplies

@@ -55,6 +55,9 @@ set route_hold_margin 5
 # SCAN
 # Chains 0 to 31 run through the tiles. The top's own are 32 to 36 on clk_core and 37
 # on clk_ring, stitched by location after global placement.
+# The flow reads the functional SDC with scan_en free, so that its net gets buffers;
+# the first routed top left it unbuffered, 138 ns of slew at the SE pins.
+set flow_scan_free 1
 set scan_chains {clk_core {32 33 34 35 36} clk_ring {37}}
 set scan_not_last {*sync_q\[0\]*}
 set scan_max_length 1000

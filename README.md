@@ -9,19 +9,21 @@ and interpolator, the survivor memory with traceback, the output, the
 configuration ring and a 264-bit pass-through bus: about 210,000 cells and 14
 SRAM macros.
 
-![vd_top placed](runs/vd_top_layout.png)
+![vd_top routed](runs/vd_top_layout.png)
 
 **The design is not signed off.** The tile passes its whole sign-off run
-(SIGNOFF PASS, record 16). The top now has its own clock tree and is through
-global routing, but its first detailed route and ECO stage have not yet given a
-GDS, so the top has no sign-off run. Every open item stands in `signoff/pending`
+(SIGNOFF PASS, record 16). The top now has its own clock tree and a first
+routed layout with fill and GDS, on which a partial sign-off run (slack, clocks,
+electrical, power, IR drop) passes the clocks check. Its ECO stage stopped in
+detailed routing, and three faults of that layout are fixed in the flow but not
+yet rebuilt, so the top has no whole sign-off run. Every open item stands in `signoff/pending`
 with its figure.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +2.5 ps, hold +10.3 ps (sign-off); top: +4.1 ps after the tree, -9.8 ps setup and -38.3 ps hold after global routing | tile sign-off, record 16; top records 18, 19 |
+| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +2.5 ps, hold +10.3 ps (sign-off); top routed, before its ECO: setup -18.2 ps (one scan_out path), hold -7.1 ps at FF (9 endpoints), partial sign-off run | tile record 16; top record 19 |
 | cells | about 191,000 | 8 x 23,453 + 27,665 = 215,289 | tile record 16, top record 18 (after the tree) |
 | sector of 34,000 steps | 34,500 cycles | 34,278 | bench `test=workload`, 3eb05cb |
 | latency, sample to decided bit | 560 cycles | 527 | bench `test=workload`, 3eb05cb |
@@ -29,9 +31,9 @@ with its figure.
 | tile utilization | 60% | 60% at sizing, 63.9% routed | tile record 16 |
 | top utilization, flat | 52% | 52.0% on the tile of record 16, core 365.364 x 168.210 um (tool's figure 78.2%) | floorplan, 6d8fbfd |
 | SLVT share | 28% a level | tile 1.0%, top 0% | tile record 16, top record 18 |
-| clock skew at the flops | 100 ps, top and tiles | tile alone 27.1 ps; top registers and tile windows 52 ps at SS on placement parasitics, not yet measured on routed wires | tile record 16, top record 18 |
+| clock skew at the flops | 100 ps, top and tiles | tile alone 27.1 ps; top 69.0 ps by sign-off's clocks check on the routed top (tiles by their views), 52 ps at SS with the tiles' insertion on placement parasitics; flat skew across the hierarchy not run | tile record 16, top records 18, 19 |
 | static IR drop | 3% (tile 1%, top 2%) | tile 0.19%; top not run | tile record 16 |
-| clock-pin slew at TT | 60 ps | tile 43.4 ps | tile record 16 |
+| clock-pin slew at TT | 60 ps | tile 43.4 ps, top 37.5 ps | tile record 16, top record 19 |
 | mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 of 30, 19 of 20 | `signoff --only mutants`, b3e215e |
 | coverage | 90% lines and branches | top 99.7% and 99.4%; tile 100% | `signoff --only coverage`, b3e215e |
 | sign-off | SIGNOFF PASS at both levels | tile PASS; top not run | `runs/signoff.csv`, `signoff/pending` |
@@ -80,16 +82,18 @@ Floorplan, is derived on the routed tile of record 16: a core of
 
 ## Open items
 
-- Top layout: the first detailed route ended its passes with about 20 markers
-  on M5, and the ECO stage (hold and setup repair on extracted parasitics,
-  routed incrementally) has not run yet, so there is no top GDS and no top
-  sign-off run (`runs/vd_top_5_clock_trunk.rst`).
-- Top clock tree: legalization pushed the corridor's tree buffers to the ends of
-  the pass-through regions, so the east stage's scan hops miss hold by 41.1 ps
-  at FF after the tree stage. The delay lines are set on placement parasitics,
-  and after global routing the corridor's bins drift further apart.
-- Top timing after global routing: scan_out paths in func mode miss setup by
-  9.8 ps, because a chain ends on the far side of the die from its pin.
+- Top layout (record 19): the first detailed route took 2 h 40 min and ended
+  with 18 M5 markers where the top's M5 straps meet the north tiles' M5 pins.
+  The ECO stage repaired hold and setup on the flow's timing but its detailed
+  route stopped with DRT-1231; its retry path is written but has not run.
+- Top faults fixed in the flow, not yet rebuilt: scan_en unbuffered (138 ns of
+  slew at 3,747 SE pins), and clock nets named like their buffers (sign-off's
+  power and IR drop could not read the netlist).
+- Top faults still open: legalization pushes the corridor's tree buffers to the
+  ends of the pass-through regions (hold at FF); the delay lines are set on
+  placement parasitics only; the core's M5 straps run up to the tiles' M5 pins.
+- Top timing: one scan_out path in func mode misses setup by 18.2 ps, because a
+  chain ends on the far side of the die from its pin.
 - Own checks on final layouts (flat timing, hierarchy skew, utilization,
   pass-through, scan shift through the top) wait for the top's sign-off run.
 - `make signoff` from a clean checkout of f1cbf54 built the tile to GDS and views
