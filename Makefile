@@ -48,7 +48,7 @@ PLACE_INPUTS = $(LIB_SCRIPTS) flow/lib/place.tcl flow/lib/image.tcl flow/$(1)/se
 CTS_INPUTS = $(LIB_SCRIPTS) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc build/$(1)/3_place.odb $($(1)_VIEWS)
 ABSTRACT_INPUTS = $(LIB_SCRIPTS) flow/lib/abstract.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc build/$(1)/3_place.odb
 
-.PHONY: all tile top synth floorplan place cts route final ci check clean-tile clean-top FORCE
+.PHONY: all tile top synth floorplan place cts route final ci check power-sources check-sources clean-tile clean-top FORCE
 all: tile
 tile: build/vd_tile/final.gds build/vd_tile/abstract.done
 top: build/vd_top/final.gds
@@ -217,6 +217,21 @@ check-%: build/%/3_place.odb
 
 check: check-vd_tile
 
+# SUPPLY FEED POINTS
+# Both configurations' power.sources are written from the top's floorplan, and the
+# check finds any list that no longer matches it.
+power-sources: build/vd_top/2_floorplan.odb
+	ODB=$< openroad -no_init -no_splash -exit -threads 1 scripts/power_sources.tcl | grep -v '^\[INFO'
+
+check-sources: build/vd_top/2_floorplan.odb
+	rm -rf $(CHECK_WORK)/sources && mkdir -p $(CHECK_WORK)/sources/signoff
+	cp signoff/vd_top.toml signoff/vd_tile.toml $(CHECK_WORK)/sources/signoff/
+	cd $(CHECK_WORK)/sources && ODB=$(CURDIR)/$< openroad -no_init -no_splash -exit -threads 1 \
+	  $(CURDIR)/scripts/power_sources.tcl > power_sources.log 2>&1 || { tail -3 power_sources.log; exit 1; }
+	diff -q signoff/vd_top.toml $(CHECK_WORK)/sources/signoff/vd_top.toml
+	diff -q signoff/vd_tile.toml $(CHECK_WORK)/sources/signoff/vd_tile.toml
+	@echo "check-sources: PASS"
+
 # CI
 ci:
 	if [ -d tests/model ]; then $(PYTHON) -m pytest -q tests/model; fi
@@ -244,7 +259,7 @@ CHECK_THREADS := 4
 STA := sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 final_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 FLAT_ENV = KIT_LIB=$(KIT_LIB) SIGNOFF_OUT=$(SIGNOFF_OUT) WORK=$(CHECK_WORK)/flat
-OWN_CHECKS := check-timing check-skew check-slvt check-utilization check-passthru check-xprop check-scan
+OWN_CHECKS := check-timing check-skew check-slvt check-utilization check-passthru check-xprop check-scan check-sources
 
 .PHONY: signoff signoff-vd_tile signoff-vd_top $(OWN_CHECKS)
 

@@ -186,10 +186,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 6
 
 # POWER GRID
-# M1 and M2 follow the rails and reach M5 straps; M8 (horizontal) and M9 (vertical)
-# carry the supply over everything. M8 stays narrow because the via stacks under it
-# take M6 tracks wherever it crosses an M5 strap. The tiles' M5 pins and the macros' M4 pins join
-# M8 through stacked vias. M6 and M7 stay free for signals.
+# M1 and M2 follow the rails and reach M5 straps. M8 (horizontal) and M9 (vertical)
+# carry the supply over everything, and the tiles' M5 pins and the macros' M4 pins
+# join M8 through stacked vias. M6 and M7 stay free for signals.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -198,23 +197,34 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.7
+# The VSS bumps stand 15 to 50 um from the south band, so the static drop is set by
+# how much metal M8 and M9 give the current on its way there. M8 straps stay below
+# 0.5 um, since wider ones need 0.5 um spacing and make the M6 pads of the via stacks
+# wider than the deck's 0.64 um. M9 straps of 4.4 um keep the 1.0 um spacing of wide M9.
+add_pdn_stripe -grid top -layer M8 -width 0.49 -spacing 0.23 -pitch 1.44 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 4.4 -spacing 1.0 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# pdngen's default cuts between M6 and M7 stand closer than the deck allows.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# pdngen's default cuts between M6 and M7 stand closer than the deck allows. A stack
+# from M5 to M8 takes at most three rows of cuts, so that its M6 and M7 pads are
+# 0.21 um tall and leave M6 tracks free between the dense M8 straps.
+set stack_cuts {-cut_pitch {0.078 0.078} -max_rows 3 -max_columns 3}
+add_pdn_connect -grid top -layers {M5 M8} {*}$stack_cuts
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
-# The core's M5 straps stop a halo short of the tiles. Run up to a tile's edge, they
-# ended under the north tiles' M5 pins, and the router left 18 shorts there.
+# The core's M5 straps stop short of the tiles. Run up to a tile's edge, they ended
+# under the north tiles' M5 pins, and the router left 18 shorts there. With the
+# macros' halo of 1.08 um they missed the top rows of the middle channel and the
+# corridor, whose rails then dropped 117 mV. At 0.5 um pdngen cannot repair those
+# channels (PDN-0179).
+set tile_strap_halo 0.8
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells vd_tile \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+  -halo [list $tile_strap_halo $tile_strap_halo $tile_strap_halo $tile_strap_halo]
+add_pdn_connect -grid tiles -layers {M5 M8} {*}$stack_cuts
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram_256x64 fakeregfile_64x64} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid memories -layers {M5 M8} {*}$stack_cuts
 pdngen
 
 # PINS
