@@ -2,28 +2,20 @@
 # The clock tree's delay lines were set on placement parasitics. On the routed wires
 # some bins drift apart by up to 30 ps, and shift hops between them miss hold.
 # Hold repair may cost setup on the scan outputs' paths, which the setup round after
-# it buys back. The edits are routed incrementally below.
+# it buys back.
 set eco_hold_margin 5
 set db_block [ord::get_db_block]
 routing_layers
 global_route -start_incremental
 
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set before_nets [dict create]
-foreach net [$db_block getNets] {
-  dict set before_nets [$net getName] [net_signature $net]
-}
 set before_cells [dict create]
 foreach inst [$db_block getInsts] {
   dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The route stage repaired slew on the global route's estimate, and the extracted
+# wires read some long pass-through nets over the limit.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
@@ -52,47 +44,36 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# CHANGED NETS
-# A net whose pins changed, or whose cells moved or were resized, loses its wires and
-# is routed again.
-set changed {}
-foreach net [$db_block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set name [$net getName]
-  set dirty [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]}]
-  if {!$dirty} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set cell_name [$inst getName]
-      if {![dict exists $before_cells $cell_name] || [dict get $before_cells $cell_name] ne
-          [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        set dirty 1
-        break
-      }
-    }
-  }
-  if {$dirty} {
-    lappend changed $net
+# DETAILED ROUTE
+# An incremental route on this database stopped with DRT-1231 at the D pin of an
+# untouched pass-through flop in every trial, and running pin access again first
+# raised the markers from 285 to over 1,700. So once any cell is new, moved or
+# resized, every signal net loses its wires and is routed again on the new guides,
+# as in the route stage.
+set edited 0
+set present [dict create]
+foreach inst [$db_block getInsts] {
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $before_cells $name] ||
+      [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr edited
   }
 }
-foreach net $changed {
-  odb::dbWire_destroy [$net getWire]
+foreach name [dict keys $before_cells] {
+  if {![dict exists $present $name]} {
+    incr edited
+  }
 }
-puts "eco: [llength $changed] routed nets lose their wires"
+puts "eco: $edited cells added, removed, moved or resized"
 global_route -end_incremental
-# The first route left a few M5 markers at tile pins that no later pass removed, so
-# the ECO's route stops after eight passes instead of the router's 64.
-# On a routed database the router can stop with DRT-1231 on a moved cell's pin
-# (here the SE pin of a scan flop on scan_en). Every signal net then loses its wires
-# and is routed again on its guides.
-if {[catch {detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1 -droute_end_iter 8} error]} {
-  puts "eco: detailed route stopped ($error), routing every signal net again"
+if {$edited > 0} {
   foreach net [$db_block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1 -droute_end_iter 8
+  detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/5_eco.antenna.rpt
 global_connect
