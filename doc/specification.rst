@@ -390,3 +390,39 @@ trees below its branches to the builder.
 - An SRAM samples its inputs with 50 ps of hold at every corner, so its clock
   pin is aimed 60 ps before the registers' edge.
 - clk_ring, 26 flops and two gates at the west edge, is left to the builder.
+
+Power grid of the top
+---------------------
+
+The SoC's flip-chip bumps stand over the partition on a 50 um grid for each
+rail, VDD from (25, 25) um and VSS from (50, 50) um, each with a 16 um pad. A
+pad feeds the M9 straps of its rail that run under it. The tile is fed where
+the top's M8 straps cross its M5 supply pins, so the two static drops add. The
+3% budget is split into 1.0% for the tile and 2.0% for the top.
+
+==================  ===========================================================
+Layer               Straps
+==================  ===========================================================
+M1, M2              rails on every row
+M5                  0.12 um, VDD and VSS every 5.4 um, stopping 0.8 um short of
+                    the tiles; every 2.16 um over the macros
+M8 (horizontal)     0.49 um with 0.23 um spacing, a VDD and VSS pair every 1.44 um
+M9 (vertical)       4.4 um with 1.0 um spacing, a pair every 10.8 um, the pins
+stacks M5 to M8     at most 3 x 3 cuts, so their M6 and M7 pads are 0.21 um tall
+==================  ===========================================================
+
+- The VSS bump rows lie at y = 50, 100 and 150 um, so the south band with the
+  survivor macros, the table and the FIFO lies 15 to 50 um from them. The VSS
+  drop is set by the metal that M8 and M9 give this current.
+- An M8 strap of 0.5 um or more needs 0.5 um spacing along a long run, and the
+  M6 pads under it must stay within 0.64 um (M6.W.2), so we use many narrow M8
+  straps. M9 straps of 4.4 um keep the 1.0 um spacing of wide M9 at a 10.8 um
+  pitch.
+- The via stacks from M5 to M8 block M6 tracks. Limited to three rows of cuts,
+  their pads leave about 60% of the M6 tracks free in the core.
+- The core's M5 straps stop 0.8 um short of the tiles. Run up to a tile's edge
+  they shorted to the north tiles' pins, and at 1.08 um they missed the top
+  rows of the middle channel and the corridor.
+
+make power-sources writes the feed points of both sign-off configurations from
+the floorplan, and make check-sources fails when they no longer match it.
