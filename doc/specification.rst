@@ -208,22 +208,22 @@ Pipeline
 One step in the ideal case, with no stalls or gaps, counted in clk_core
 cycles from the cycle in which the pair is taken on the link:
 
-=====  ==================================================================
-Cycle  Stage
-=====  ==================================================================
-0      pair taken into the link register
-1      pair written to the FIFO and its read issued
-2      FIFO read
-3      pair selected from its word
-4      broadcast register in the top
-5      tile input register
-6      32 differences
-7      squares
-8      sums, shift, saturation, branch metric plus penalty
-9      add, compare and select: path metrics and 24 decisions per tile
-10, 11 local best in the tile, decisions registered in the top
-12, 13 best over the tiles in the top, decisions written to the survivor bank
-=====  ==================================================================
+======  ==================================================================
+Cycle   Stage
+======  ==================================================================
+0       pair taken into the link register
+1       pair written to the FIFO and its read issued
+2       FIFO read
+3       pair selected from its word
+4       broadcast register in the top
+5       tile input register
+6       32 differences
+7       squares
+8       sums, shift, saturation, branch metric plus penalty
+9       add, compare and select: path metrics and 24 decisions per tile
+10, 11  local best in the tile, decisions registered in the top
+12, 13  best over the tiles in the top, decisions written to the survivor bank
+======  ==================================================================
 
 A gap in the sample stream travels as an invalid step. The data registers of a
 stage load only for a valid step, while the valid bits move on every cycle
