@@ -27,6 +27,8 @@ check-xprop         scripts/xprop_tb.sv         smp_ready, out_valid, out_last o
                                                 unknown after reset, or sbw_out_ctrl after two
                                                 cycles
 check-scan          scripts/scan_shift.py       a chain of either final netlist does not shift
+check-sources       scripts/power_sources.tcl   the feed points of either sign-off configuration
+                                                differ from those that the top's floorplan gives
 ==================  ==========================  ===============================================
 
 A missing file, tool or report section stops each script with an error, and make
@@ -108,6 +110,9 @@ xprop             ``XPROP_ARGS=+no_reset``: out_last unknown in 4,044 cycles,
                   ring_so in 502, no word leaves, FAIL
 scan              ``--cut`` on the tile (SI of a middle flop of chain 0 tied
                   low): ``chain 0 ... measured no shift: FAIL``, exit 1
+sources           The top's configuration with the first feed point moved from
+                  x = 28.860 to 128.860 um: ``Files signoff/vd_top.toml and
+                  build/checks/sources/signoff/vd_top.toml differ``, exit 2
 ================  ================================================================
 
 Four-state run
@@ -135,16 +140,16 @@ size casts (``7'(issue_step[e])``, ``3'(current[e] >> 3)``) in a copy:
 
 With the copy, the run finds one real fault:
 
-===========  ======================  ===============================================
-Output       Unknown after reset     Cause
-===========  ======================  ===============================================
-out_last     624 of 653 cycles       the output word register in vd_out has no
+============  =====================  ===============================================
+Output        Unknown after reset    Cause
+============  =====================  ===============================================
+out_last      624 of 653 cycles      the output word register in vd_out has no
                                      reset and stays unknown until the first word
-smp_ready    0
-out_valid    0
-ring_so      0
-sbw_out_ctrl 0
-===========  ======================  ===============================================
+smp_ready     0
+out_valid     0
+ring_so       0
+sbw_out_ctrl  0
+============  =====================  ===============================================
 
 A second copy with out_last cleared by core_reset passes. The fix in vd_out and an
 Icarus-readable form of the twelve lines belong to the RTL's owners.

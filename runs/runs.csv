@@ -23,3 +23,7 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 22,vd_top,cts,-1.5,-7.3,-19.6,,,27791,3611.6,,0.0,vd_top_6_rebuild.rst
 23,vd_top,route,5.1,0.0,-8.2,0,0,28620,3700.4,,0.0,vd_top_6_rebuild.rst
 24,vd_top,final,47.5,0.0,4.2,0,463,28679,3706.5,53.3,0.0,vd_top_6_rebuild.rst
+25,vd_top,place,30.1,0.0,7.3,0,,22215,3089.3,52.0,0.0,vd_top_7_grid.rst
+26,vd_top,cts,6.8,0.0,-9.6,,,27808,3607.3,,0.0,vd_top_7_grid.rst
+27,vd_top,route,-82.1,-11411.6,-13.9,0,0,29182,3822.1,,0.0,vd_top_7_grid.rst
+28,vd_top,final,-225.6,-746.5,2.4,0,65,29456,3849.2,53.5,0.0,vd_top_7_grid.rst
