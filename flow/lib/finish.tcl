@@ -37,11 +37,14 @@ write_verilog -remove_cells $physical_cells $build/final.v
 
 # REPORTS
 # Timing of the final layout on extracted parasitics, one corner at a time in
-# sign-off, here both at once.
+# sign-off, here both at once. Read once for both corners, the parasitics left the
+# fast corner's hold 5 ps worse than sign-off's on record 30's top.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/final.spef
+}
 report_timing_summary $reports/6_final.timing.rpt
 report_clock_skew > $reports/6_final.skew.rpt
 report_cells $reports/6_final.cells.rpt
