@@ -393,6 +393,11 @@ trees below its branches to the builder.
 - An SRAM samples its inputs with 50 ps of hold at every corner, so its clock
   pin is aimed 60 ps before the registers' edge.
 - clk_ring, 26 flops and two gates at the west edge, is left to the builder.
+- After routing, the closure stage gives tile_rst_n$_DFF_P_ a branch of its
+  own: a tap on clock_trunk_leaf_0 and a line of 12 BUFx2 beside the register,
+  aimed at the middle of the other registers' window. It is the only ungated
+  flop at the west end of the middle channel, 30 um from the rest of its bin's
+  leaf, and that leaf's route had given its clock pin 145 ps of slew at TT.
 
 Power grid of the top
 ---------------------

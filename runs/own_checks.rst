@@ -61,10 +61,9 @@ variation. It fails if a loaded net is left without parasitics.
 First run, before the final layouts
 -----------------------------------
 
-The run records of records 28 to 30 give the checks' results on those builds'
-final layouts. The latest is in the run record "vd_top: middle channel, trunk
-repeaters and narrow top straps", section Own checks, where every check but
-check-skew passes. This section, the four-state run and the list of what was
+The run records of records 28 to 31 give the checks' results on those builds'
+final layouts. The latest is in the run record "vd_top: closure stage on the
+routed ECO", section Own checks, where every check passes. This section, the four-state run and the list of what was
 not run record the first run. The list of checks seen to fail still holds.
 
 No final database existed then. We wrote netlists with ``write_verilog`` and

@@ -29,3 +29,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 28,vd_top,final,-225.6,-746.5,2.4,0,65,29456,3849.2,53.5,0.0,vd_top_7_grid.rst
 29,vd_top,final,58.9,0.0,0.5,0,0,28917,3781.9,53.4,0.0,vd_top_8_channel.rst
 30,vd_top,final,56.7,0.0,-0.2,0,0,28943,3783.9,53.4,0.0,vd_top_8_channel.rst
+31,vd_top,final,51.1,0.0,3.3,0,0,29235,3805.3,53.4,0.0,vd_top_9_closure.rst

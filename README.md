@@ -11,31 +11,30 @@ SRAM macros.
 
 ![vd_top routed](runs/vd_top_layout.png)
 
-**The design is not signed off.** The tile passes its whole sign-off run
-(SIGNOFF PASS, record 16, run again on the feed points of the current grid).
-The top's latest build (record 30) passes 27 of sign-off's checks, IR drop,
-drc and electrical among them. Two stay open in `signoff/pending`: slack
-(hold -0.23 ps at one SRAM input at FF) and clocks (one flop's clock pin at
-145 ps of slew at TT). The same flop breaks the project's flat skew check.
+**Both levels are signed off.** The tile's whole sign-off run says SIGNOFF
+PASS (26 checks, run again on the GDS of commit e439bd0), and so does the
+top's (29 checks, record 31, commit e439bd0), in func and shift at every
+corner. The project's own checks pass on the same layouts. `signoff/pending`
+is empty.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +2.5 ps, hold +10.3 ps; top: setup +56.7 ps, hold -0.23 ps at FF on one SRAM input (sign-off, open); flat: loops +168.8 ps setup, +74.7 ps hold at FF | tile record 16; top record 30 |
-| cells | about 191,000 | 8 x 23,453 + 28,943 = 216,567 | tile record 16, top record 30 |
+| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +2.5 ps, hold +10.3 ps; top: setup +51.1 ps, hold +3.3 ps at FF; flat: loops +168.4 ps setup, +75.8 ps hold at FF | tile record 16; top record 31, e439bd0 |
+| cells | about 191,000 | 8 x 23,453 + 29,235 = 216,859 | tile record 16, top record 31 |
 | sector of 34,000 steps | 34,500 cycles | 34,278 | bench `test=workload`, 3eb05cb |
 | latency, sample to decided bit | 560 cycles | 527 | bench `test=workload`, 3eb05cb |
 | stall run matches unstalled run | bit for bit | all 12 runs match the model | bench, 3eb05cb |
 | tile utilization | 60% | 60% at sizing, 63.9% routed | tile record 16 |
-| top utilization, flat | 52% | 53.4% on the final layouts, core 365.364 x 168.210 um (tool's figure 79.6%) | `make check-utilization`, top record 30 |
-| SLVT share | 28% a level | tile 1.0%, top 0.0% | `make check-slvt`, records 16 and 30 |
-| clock skew at the flops | 100 ps, top and tiles | 134.3 ps at SS and 110.0 ps at FF over all 15,177 clk_core flops, set by one flop (tile_rst_n), open; neighbor tiles 46.4 ps at worst (limit 50) | `make check-skew`, records 16 and 30 |
-| static IR drop | 3% (tile 1%, top 2%) | tile 0.16% on VDD and 0.15% on VSS, top 1.00% on VDD and 1.94% on VSS | tile sign-off on 3f0393a, top record 30 |
-| clock-pin slew at TT | 60 ps | tile 43.4 ps; top 145.0 ps at one flop's clock pin, all others under 60 ps (open) | tile record 16, top record 30 |
+| top utilization, flat | 52% | 53.4% on the final layouts, core 365.364 x 168.210 um (tool's figure 79.7%) | `make check-utilization`, top record 31 |
+| SLVT share | 28% a level | tile 1.0%, top 0.0% | `make check-slvt`, records 16 and 31 |
+| clock skew at the flops | 100 ps, top and tiles | 87.3 ps at SS and 67.1 ps at FF over all 15,177 clk_core flops; neighbor tiles 44.9 ps at worst (limit 50) | `make check-skew`, records 16 and 31 |
+| static IR drop | 3% (tile 1%, top 2%) | tile 0.16% on VDD and 0.15% on VSS, top 1.00% on VDD and 1.93% on VSS | tile sign-off on 3f0393a, top record 31 |
+| clock-pin slew at TT | 60 ps | tile 43.4 ps; top 50.9 ps | tile record 16, top record 31 |
 | mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 of 30, 19 of 20 | `signoff --only mutants`, b3e215e |
 | coverage | 90% lines and branches | top 99.7% and 99.4%; tile 100% | `signoff --only coverage`, b3e215e |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top SIGNOFF OPEN, 27 passed, slack and clocks open | `runs/signoff.csv`, `signoff/pending`, top record 30 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS | `runs/signoff.csv`, tile record 16 run on e439bd0, top record 31 |
 
 ## Tools
 
@@ -68,7 +67,7 @@ reruns when the content of its inputs changes.
 | `model/`, `tests/` | the bit-exact reference model, the channel model, the case generator, its unit tests and the generated cases |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis, floorplan, placement, clock tree, routing, ECO and finishing scripts, a shared library and one folder per level |
+| `flow/` | synthesis, floorplan, placement, clock tree, routing, ECO, closure and finishing scripts, a shared library and one folder per level |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs, run records and layout pictures |
@@ -82,20 +81,17 @@ Floorplan, is derived on the routed tile of record 16: a core of
 
 ## Open items
 
-- Top sign-off (record 30) leaves two checks open, each in `signoff/pending`
-  with its cause and figure. The clock leaf of tile_rst_n$_DFF_P_ was routed
-  168 um around the west end of the middle channel, which gives its clock pin
-  145 ps of slew at TT and sets the flat skew (134.3 ps at SS). One SRAM write
-  data input misses hold at FF by 0.23 ps: the ECO repairs hold before it
-  routes every net again.
-  The run record "vd_top: middle channel, trunk repeaters and narrow top
-  straps" gives the causes, the grid trials and the next change.
-- The VSS drop of the top (1.94%) leaves little margin to its 2% budget.
-- `make signoff` wall time is not recorded end to end: a clean checkout of
-  286f26c built the tile to GDS and views in 35 min. The top now takes about
-  2 h 20 min from its floorplan to GDS (record 29), of which the route stage
-  is 70 min and the ECO stage 55 min, and a whole sign-off run of the top
-  about 18 min.
+- The top's hold at FF passes by 3.3 ps, and the VSS drop (1.93%) leaves
+  0.07 point to its 2% budget. Paths through the SRAMs are estimates, since
+  their timing views are typical only.
+- The top's closure stage routes every net again after its edits, since an
+  incremental route left markers (run record "vd_top: closure stage on the
+  routed ECO"). Its hold margin of 10 ps covers the drift of that route.
+- `make signoff` wall time is not recorded end to end. A clean checkout of
+  286f26c built the tile to GDS and views in 35 min. The top takes about
+  3 h 15 min from its floorplan to GDS (route stage 70 min, ECO 55 min,
+  closure 58 min), and whole sign-off runs about 18 min for the top and 9 min
+  for the tile.
 - The tile's ECO stage (flow/lib/eco.tcl) loads no list of cells that its
   repairs may not pick. The top's does since record 30.
 - The plan's budget split of the neighbor loop moved 20 ps to the launch tile
