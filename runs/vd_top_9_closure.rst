@@ -191,9 +191,11 @@ Not done
 - The clock branch is built for one named register. A later tree that leaves
   another lone register far from its leaf needs that register added to the
   stage's list, or a change in flow/vd_top/clock.tcl.
-- flow/lib/eco.tcl, which the tile's ECO stage runs, still loads no cell list
-  for the tile. The tile's sign-off passes, and we did not rebuild it.
 - ``make signoff`` was not run from a clean checkout in one go, so its wall
   time is still not recorded end to end. The closure stage adds 58 min to the
   top's 2 h 18 min from floorplan to GDS, and each whole sign-off run took
   18 min for the top and 9 min for the tile.
+
+Earlier records listed that the tile's ECO stage loads no cell list. It needs
+none: flow/vd_tile/eco.tcl only swaps named cells from LVT to their SLVT
+twins and runs no repair that could pick a cell.

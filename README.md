@@ -92,8 +92,6 @@ Floorplan, is derived on the routed tile of record 16: a core of
   3 h 15 min from its floorplan to GDS (route stage 70 min, ECO 55 min,
   closure 58 min), and whole sign-off runs about 18 min for the top and 9 min
   for the tile.
-- The tile's ECO stage (flow/lib/eco.tcl) loads no list of cells that its
-  repairs may not pick. The top's does since record 30.
 - The plan's budget split of the neighbor loop moved 20 ps to the launch tile
   (specification, section Timing budgets).
 - Mutant survivors that no port-level test reaches are explained in the run
