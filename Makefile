@@ -43,7 +43,7 @@ endef
 
 LIB_SCRIPTS := flow/lib/common.tcl flow/lib/scan.tcl
 SYNTH_INPUTS = flow/synth/synth.tcl $($(1)_FILES)
-FLOORPLAN_INPUTS = $(LIB_SCRIPTS) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc build/$(1)/1_synth.v $($(1)_VIEWS)
+FLOORPLAN_INPUTS = $(LIB_SCRIPTS) flow/lib/floorplan.tcl flow/lib/pins.tcl constraints/$(1).pins flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc build/$(1)/1_synth.v $($(1)_VIEWS)
 PLACE_INPUTS = $(LIB_SCRIPTS) flow/lib/place.tcl flow/lib/image.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc build/$(1)/2_floorplan.odb $($(1)_VIEWS)
 CTS_INPUTS = $(LIB_SCRIPTS) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc build/$(1)/3_place.odb $($(1)_VIEWS)
 ABSTRACT_INPUTS = $(LIB_SCRIPTS) flow/lib/abstract.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc build/$(1)/3_place.odb
@@ -181,7 +181,7 @@ build/vd_top/5_route.odb: build/vd_top/5_route.sha
 	BLOCK=vd_top $(OPENROAD) -log build/vd_top/5_route.log flow/lib/route.tcl
 
 # CLOSURE OF THE TOP
-# Clock and hold edits on the ECO stage's extracted wires, routed incrementally.
+# Hold repair on the ECO stage's extracted wires, then every signal net routed again.
 TOP_CLOSURE_INPUTS := $(LIB_SCRIPTS) flow/lib/extract.tcl flow/vd_top/closure.tcl flow/vd_top/setup.tcl constraints/vd_top.func.sdc build/vd_top/5_eco.odb $(vd_top_VIEWS)
 
 build/vd_top/5_closure.sha: build/vd_top/5_eco.odb FORCE

@@ -138,6 +138,62 @@ foreach bterm [$db_block getBTerms] {
 verdict [expr {[llength $misplaced] == 0}] pin_sides \
   [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, first [lindex $misplaced 0]" : "every pin on its edge"}]
 
+# PIN ORDER
+# Each line's ports on its edge and layer, in its order, one STEP apart. A gap may
+# grow by up to 1 um where a pin steps past a supply strap.
+source flow/lib/pins.tcl
+proc pin_position {bterm edge} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {$edge in {south north}} {
+    return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  return [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set order_file [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "constraints/$block.pins"}]
+set disorder {}
+set listed [dict create]
+set last_position [dict create]
+foreach group [read_pin_order $order_file] {
+  dict with group {}
+  set previous [expr {$first eq "+" && [dict exists $last_position $edge,$layer] ? [dict get $last_position $edge,$layer] : ""}]
+  set index 0
+  foreach port $ports {
+    dict set listed $port 1
+    set bterm [$db_block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      lappend disorder "$port (line $line) is no port"
+      continue
+    }
+    set placed_edge [pin_edge $bterm]
+    set placed_layer [pin_layer $bterm]
+    if {$placed_edge ne $edge || $placed_layer ne $layer} {
+      lappend disorder "$port on $placed_edge $placed_layer, line $line wants $edge $layer"
+      continue
+    }
+    set position [pin_position $bterm $edge]
+    if {$index == 0 && $first ne "+" && abs($position - $first) > $step / 2} {
+      lappend disorder [format "%s at %.3f um, line %d puts it at %.3f" $port $position $line $first]
+    }
+    if {$previous ne ""} {
+      set gap [expr {$position - $previous}]
+      if {$gap < $step - 0.001 || $gap > $step + 1.0} {
+        lappend disorder [format "%s at %.3f um, %.3f um after the port before it (step %.3f)" $port $position $gap $step]
+      }
+    }
+    set previous $position
+    incr index
+  }
+  dict set last_position $edge,$layer $previous
+}
+foreach bterm [$db_block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $listed [$bterm getName]]} {
+    lappend disorder "[$bterm getName] has no line"
+  }
+}
+verdict [expr {[llength $disorder] == 0}] pin_order \
+  [expr {[llength $disorder] ? "[llength $disorder] out of order, first [lindex $disorder 0]" : "every pin as [file tail $order_file] orders it"}]
+
 if {[info exists facing_buses]} {
   set apart {}
   foreach {first second} $facing_buses {

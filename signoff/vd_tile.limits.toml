@@ -20,3 +20,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+min = 4985
+max = 4987

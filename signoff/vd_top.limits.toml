@@ -80,3 +80,8 @@ max = 34500
 [[goal]]
 figure = "bench_latency_cycles"
 max = 560
+
+[[goal]]
+figure = "die_area_um2"
+min = 63781
+max = 63782

@@ -170,19 +170,26 @@ proc report_timing_summary {file} {
   report_checks -path_delay min -group_path_count 5 -digits 1 > [file rootname $file].hold.rpt
 }
 
+# The picture shows cells and the wires of M1 to M5. The supply straps on M8 and M9
+# and the top's crossings on M6 and M7 would cover everything else.
 proc save_layout_image {file} {
   set die [[ord::get_db_block] getDieArea]
   set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
     [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-  set resolution [expr {max([lindex $area 2], [lindex $area 3]) / 1400.0}]
+  set resolution [expr {max([lindex $area 2], [lindex $area 3]) / 900.0}]
   gui::clear_highlights -1
   gui::clear_selections
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
+  foreach layer {V5 M6 V6 M7 V7 M8 V8 M9 Pad} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
-  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit

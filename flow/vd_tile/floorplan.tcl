@@ -38,62 +38,23 @@ add_pdn_connect -grid tile -layers {M2 M5}
 pdngen
 
 # PINS
-# The neighbor pins sit at the south end of the west (lower offset) and east (higher
-# offset) edges, bit k of the input beside bit k of the output, so that facing tiles
-# meet at the same height. Every other pin faces the middle channel on the south edge.
-proc bus_bits {name} {
-  set bits {}
-  foreach port [get_ports $name\[*\]] {
-    lappend bits [get_full_name $port]
-  }
-  return [lsort -dictionary $bits]
-}
-set west {}
-foreach input [bus_bits pm_lo_in] output [bus_bits pm_lo_out] {
-  lappend west $input $output
-}
-set east {}
-foreach output [bus_bits pm_hi_out] input [bus_bits pm_hi_in] {
-  lappend east $output $input
-}
-set south {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name ni $west && $name ni $east} {
-    lappend south $name
-  }
-}
-# Neighbor pins take every second M4 track from the bottom of the core up.
-set track_pitch 0.048
-set track_offset 0.012
-set first_track [expr {int(ceil(($core_margin + 0.4 - $track_offset) / $track_pitch))}]
-proc place_edge_pins {names x} {
-  global track_pitch track_offset first_track
-  set track $first_track
-  foreach name $names {
-    place_pin -pin_name $name -layer M4 -location [list $x [expr {$track_offset + $track * $track_pitch}]] \
-      -pin_size {0.084 0.024} -force_to_die_boundary
-    incr track 2
-  }
-}
-place_edge_pins $west 0
-place_edge_pins $east $die_width
-# The M5 supply straps reach the south edge, and a pin beside one shorts to it or
-# breaks its spacing. Each strap keeps 0.1 um clear on both sides.
+# Every pin stands where constraints/vd_tile.pins puts it. The M5 supply straps reach
+# the south edge, and a pin beside one shorts to it or breaks its spacing, so each
+# strap keeps 0.1 um clear on both sides.
+source flow/lib/pins.tcl
 set strap_clearance 0.1
-set excluded {}
+set keepouts {}
 foreach net {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
       set left [expr {[ord::dbu_to_microns [$wire xMin]] - $strap_clearance}]
       set right [expr {[ord::dbu_to_microns [$wire xMax]] + $strap_clearance}]
-      lappend excluded -exclude [format "bottom:%.3f-%.3f" $left $right]
+      lappend keepouts [list south M5 $left $right]
     }
   }
 }
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded
+place_pin_order constraints/vd_tile.pins $keepouts
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
@@ -106,8 +67,9 @@ global_connect
 # ACS logic around them.
 set block [ord::get_db_block]
 set core_center [ord::microns_to_dbu [expr {$core_margin + $core_width / 2}]]
-set pin_base [ord::microns_to_dbu [expr {$track_offset + $first_track * $track_pitch}]]
-set pin_step [ord::microns_to_dbu [expr {4 * $track_pitch}]]
+set first_pin [[lindex [[$block findBTerm {pm_lo_in[0]}] getBPins] 0] getBBox]
+set pin_base [expr {([$first_pin yMin] + [$first_pin yMax]) / 2}]
+set pin_step [ord::microns_to_dbu 0.192]
 set rows [dict create]
 foreach row [$block getRows] {
   dict set rows [lindex [$row getOrigin] 1] $row

@@ -87,6 +87,38 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# LONE REGISTERS
+# A register with no other register of its bin within 20 um gets a bin of its own.
+# The tree builder hangs such a register on a cluster of the rest of its bin, and in
+# record 30 the router took that leaf 168 um round the middle channel, to 145 ps of
+# slew at TT (limit 60). A bin of its own gets a buffer beside the register, a tap on
+# the trunk and a delay line, as every bin does.
+set lone_distance [ord::microns_to_dbu 20.0]
+set lone_count 0
+foreach key [lsort [dict keys $bins]] {
+  set pins [dict get $bins $key]
+  set kept {}
+  foreach iterm $pins {
+    lassign [iterm_xy $iterm] x y
+    set nearest inf
+    foreach other $pins {
+      if {$other eq $iterm} continue
+      lassign [iterm_xy $other] other_x other_y
+      set nearest [expr {min($nearest, abs($x - $other_x) + abs($y - $other_y))}]
+    }
+    if {$nearest ne "inf" && $nearest > $lone_distance} {
+      incr lone_count
+      dict set bins ${key}_lone$lone_count [list $iterm]
+      puts [format "clock: lone register %s, %.1f um from the rest of bin %s, gets bin %s" \
+        [pin_name $iterm] [ord::dbu_to_microns $nearest] $key ${key}_lone$lone_count]
+    } else {
+      lappend kept $iterm
+    }
+  }
+  dict set bins $key $kept
+}
+puts "clock: $lone_count lone registers"
+
 # CLOCK GATE CLONES
 # A gate whose registers spread over several bins is cloned, one gate a bin, each with
 # the original's enable and test enable. A single tree below a gate that reaches across

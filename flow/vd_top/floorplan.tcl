@@ -229,28 +229,10 @@ add_pdn_connect -grid memories -layers {M5 M8} {*}$stack_cuts
 pdngen
 
 # PINS
-# The link, ring, clock, reset and test pins enter the west edge just above the west
-# column, the decided output leaves the east edge beside the output logic, and the
-# pass-through enters and leaves along the north corridor.
-proc ports_matching {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
-  }
-  return $names
-}
-set north_span [format "%.2f-%.2f" [expr {$die_height - 45.0}] [expr {$die_height - 1.0}]]
-set east_span [format "%.2f-%.2f" 1.0 [expr {$south_row_y + 20.0}]]
-set west_span [format "%.2f-%.2f" [expr {$column_top + $macro_halo}] [expr {$die_height / 2.0 - 0.5}]]
-set_io_pin_constraint -pin_names [ports_matching sbw_in_*] -region left:$north_span
-set_io_pin_constraint -pin_names [ports_matching sbw_out_*] -region right:$north_span
-set_io_pin_constraint -pin_names [ports_matching out_*] -region right:$east_span
-set west_pins {}
-foreach name [ports_matching *] {
-  if {![string match sbw_* $name] && ![string match out_* $name]} {
-    lappend west_pins $name
-  }
-}
-set_io_pin_constraint -pin_names $west_pins -region left:$west_span
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# Every pin stands where constraints/vd_top.pins puts it. The link, ring, clock, reset
+# and test pins enter the west edge just above the west column, the decided output
+# leaves the east edge beside the output logic, and the pass-through enters and leaves
+# along the north corridor.
+source flow/lib/pins.tcl
+place_pin_order constraints/vd_top.pins {}
 
