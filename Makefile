@@ -223,7 +223,7 @@ final: build/vd_tile/final.gds build/vd_tile/abstract.done
 
 # CHECKS
 # The placed design and the flow's settings against the floorplan and scan targets.
-check-%: build/%/3_place.odb
+check-vd_tile check-vd_top: check-%: build/%/3_place.odb
 	BLOCK=$* $(OPENROAD) -log build/$*/check.log scripts/check_floorplan.tcl
 
 check: check-vd_tile
@@ -270,7 +270,7 @@ CHECK_THREADS := 4
 STA := sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 final_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 FLAT_ENV = KIT_LIB=$(KIT_LIB) SIGNOFF_OUT=$(SIGNOFF_OUT) WORK=$(CHECK_WORK)/flat
-OWN_CHECKS := check-timing check-skew check-slvt check-utilization check-passthru check-xprop check-scan check-sources
+OWN_CHECKS := check-vd_tile check-vd_top check-timing check-skew check-slvt check-utilization check-passthru check-xprop check-scan check-sources
 
 .PHONY: signoff signoff-vd_tile signoff-vd_top $(OWN_CHECKS)
 

@@ -77,7 +77,18 @@ if {$hardened_blocks eq ""} {
   set sized_pct [expr {100.0 * [dict get $sized_areas cells] / [dict get $sized_areas core]}]
   set flat_pct [expr {100.0 * [dict get $placed_areas cells] / [dict get $placed_areas core]}]
 } else {
-  set tile_areas [block_areas [read_extra_db build/vd_tile/3_place.odb]]
+  # The tile's cell area as the top's floorplan took it, from the latest stage.
+  set tile_cells ""
+  foreach stage {3_place 4_cts 5_route 5_eco} {
+    set report build/vd_tile/reports/$stage.cells.rpt
+    if {[file exists $report]} {
+      set tile_cells [lindex [exec head -1 $report] 3]
+    }
+  }
+  if {$tile_cells eq ""} {
+    error "build/vd_tile/reports has no cells report"
+  }
+  set tile_areas [dict create cells $tile_cells]
   set tile_count 0
   foreach inst [$db_block getInsts] {
     if {[[$inst getMaster] getName] eq "vd_tile"} {
@@ -247,7 +258,8 @@ if {[dict size $tiles]} {
     for {set k 0} {$k < 4} {incr k} {
       set north [[dict get $tiles $k] getBBox]
       set south [[dict get $tiles [expr {7 - $k}]] getBBox]
-      if {[$north xMin] != [$south xMin] || [$north yMin] <= [$south yMax]} {
+      # place_macro shifts a mirrored tile by less than a track to put its pins on tracks.
+      if {abs([um [expr {[$north xMin] - [$south xMin]}]]) > 0.064 || [$north yMin] <= [$south yMax]} {
         lappend wrong "tile $k not above tile [expr {7 - $k}]"
       }
       if {$k < 3} {
