@@ -3,8 +3,9 @@
 # on both the west and the east edge, and the wire to the far edge is fixed. Cells on
 # the failing paths at SS move from LVT to SLVT, which shares the LVT cell's layout
 # and pins, so no wire changes. A swap that brings the worst hold slack (after the
-# SDC's uncertainty) under eco_hold_margin is taken back.
-set eco_setup_margin 2.0
+# SDC's uncertainty) under eco_hold_margin is taken back. Paths within 6 ps of
+# failing are swapped too, since record 16 signed off the loops at only +2.5 ps.
+set eco_setup_margin 6.0
 set eco_hold_margin 3.0
 set swapped {}
 
