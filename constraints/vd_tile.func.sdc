@@ -58,9 +58,19 @@ set_input_delay {*}$outside -min 0 $hold_inputs
 # BROADCAST AND LOAD BUS
 # Registered at both ends. The wire across the middle channel from the top's broadcast
 # register takes 60% of the period, the tile 40%.
-set broadcast_inputs [get_ports {smp_valid smp_pair[*] smp_first ld_valid ld_addr[*] ld_data[*] penalty[*] edge_lo edge_hi}]
+set broadcast_inputs [get_ports {smp_valid smp_pair[*] smp_first ld_valid ld_addr[*] ld_data[*] penalty[*]}]
 set_input_delay {*}$outside -max 750 $broadcast_inputs
 set_input_delay {*}$outside -min 0 $broadcast_inputs
+
+# EDGE TIES
+# The top ties edge_lo and edge_hi of each tile to constants, so they never switch. They
+# stay timed, but the outside, a tie cell and its wire, takes only 20% of the period.
+# Each reaches about 34 compare cells across the tile and then a path metric register,
+# unregistered, which with the broadcast budget missed setup by 14 to 59 ps after
+# routing, as placement varied.
+set tie_inputs [get_ports {edge_lo edge_hi}]
+set_input_delay {*}$outside -max 250 $tie_inputs
+set_input_delay {*}$outside -min 0 $tie_inputs
 
 # DECISIONS AND LOCAL BEST
 # Registered in the tile and again in the top, split as the broadcast.

@@ -304,6 +304,10 @@ stall                      top register to tile pin 350 ps, tile pin to
                            clock pin
 broadcast, ld, decisions   one cycle, registered at both ends: 60% in the top,
                            40% in the tile
+edge ties                  constants in the top, still timed: 20% for the tie
+                           cell and its wire, 80% in the tile, where each tie
+                           reaches about 34 compare cells and then a path metric
+                           register
 clock skew                 100 ps at every flop, top and tiles together
 =========================  =====================================================
 
@@ -366,6 +370,39 @@ Place_macro puts every macro on the top's routing tracks, which moves it by
 less than one track from these figures. The tiles' pins then lie on the M4
 and M5 tracks, mirrored or not.
 
+Pin order
+---------
+
+Every pin of both levels stands where the level's pin order file puts it
+(constraints/vd_tile.pins, constraints/vd_top.pins). Each line gives an edge, a
+layer, the first pin's position along the edge from its south or west end, a
+step and the ports in order. A first position of ``+`` continues one step after
+the line before it on the same edge and layer. The floorplan places every pin
+from the file, snapped to its layer's tracks, and the floorplan check fails on a
+pin on another edge or layer, out of order, or off its step.
+
+- Tile, west and east: bit k of each neighbor input faces bit k of the
+  neighbor's output, every second M4 track from 1.500 um up.
+- Tile, south (M5, one pin every 0.096 um from 33.036 um): scan, the
+  broadcast group (rst_n, stall, smp_valid, smp_first, smp_pair, penalty),
+  clk_core, the load group (ld_valid, ld_addr, ld_data), the edge ties
+  (edge_lo, edge_hi) and the decision group (dec_valid, dec, best_state,
+  best_pm). A pin within 0.1 um of an M5 strap moves on to the next free track.
+  The broadcast and load groups, which both tiles of a column take from the
+  same registers in the middle channel, lie about the tile's mid-width, so that
+  the R180 tile below brings them out over nearly the same span of the channel.
+  The tile's own inputs and outputs take the east end. Each edge tie reaches
+  about 34 compare cells spread from 27 to 70 um, and with the ties at 37.2 um
+  the first clean rebuild missed setup at SS by 13.9 ps on edge_lo paths; at
+  45.2 um they stand beside the middle of that logic.
+- Top, west: scan on M6 from 75.600 um (test_mode, scan_en, then scan_in[k]
+  beside scan_out[k]); on M4 the ring from 79.308 um, rst_core_n and clk_core
+  at 83.196 um and the sample link after them.
+- Top, east: the decided output on M4 from 49.980 um.
+- Top, pass-through: sbw_in_ctrl[0:7] then sbw_in_data[0:255] on M4 from
+  127.548 um, one every 0.096 um, and sbw_out in the same order at the same
+  heights on the east edge.
+
 Clock tree of the top
 ---------------------
 
@@ -393,11 +430,13 @@ trees below its branches to the builder.
 - An SRAM samples its inputs with 50 ps of hold at every corner, so its clock
   pin is aimed 60 ps before the registers' edge.
 - clk_ring, 26 flops and two gates at the west edge, is left to the builder.
-- After routing, the closure stage gives tile_rst_n$_DFF_P_ a branch of its
-  own: a tap on clock_trunk_leaf_0 and a line of 12 BUFx2 beside the register,
-  aimed at the middle of the other registers' window. It is the only ungated
-  flop at the west end of the middle channel, 30 um from the rest of its bin's
-  leaf, and that leaf's route had given its clock pin 145 ps of slew at TT.
+- A register with no other register of its bin within 20 um gets a bin of its
+  own, and so a buffer, a tap and a delay line. The builder had hung such a
+  register on a cluster of the rest of its bin, and in record 30 the router took
+  that leaf 168 um round the middle channel, to 145 ps of slew at its clock pin
+  at TT. On the placement of record 31 the rule selects one register,
+  tile_rst_n$_DFF_P_, 34.0 um from the rest of bin 0_1. The clock stage's log
+  names every register it selects.
 
 Power grid of the top
 ---------------------
