@@ -3,7 +3,7 @@ import random
 from pathlib import Path
 
 from .channel import Channel, calibrated_points, smp_data
-from .detector import (LAST_SET, Detector, decode_sector, interpolate, pack_set, table_address,
+from .detector import (LAST_SET, TRANSITIONS, Detector, decode_sector, interpolate, pack_set, table_address,
                        table_points)
 
 NUM_OFFSETS = 8
@@ -18,6 +18,7 @@ CORE_RESET = 0x05
 RING_RESET = 0x06
 GAP = 0x07
 WAIT = 0x08
+OUTPUT_HOLD = 0x09
 
 
 class Case:
@@ -75,6 +76,10 @@ class Case:
 
     def wait(self):
         self.record(WAIT)
+
+    def hold_output(self, words):
+        """Take words from the output only until this many of those listed so far are left."""
+        self.record(OUTPUT_HOLD, 0, words)
 
     def require_effect(self, sectors, penalty, set_index, other_penalty, other_set, other_points=None):
         """Fail unless some sector decodes differently under the other configuration.
@@ -156,6 +161,42 @@ def tie_sectors():
         for corner in corners:
             sectors.append([(0, 0)] * (length - 1) + [corner])
     return sectors
+
+
+# STALL ONSETS
+# Each onset sector starts with 8 words held at the output port, so the first word of block 0 fills
+# the output buffer to 8 and sets stall_q. The core then holds the steps a fixed distance after
+# ONSET_START, and a gap of g cycles after step ONSET_GAP_STEP moves each held step back by g. The
+# gaps 0 to 17 move step ONSET_START from two steps past the top's best search to two steps before
+# the link register, through every stage between.
+ONSET_FAR = (70, 70)
+ONSET_NEAR = (4, -4)
+ONSET_SWITCH = (24, -24)
+ONSET_LENGTH = 560
+ONSET_START = 511
+ONSET_GAP_STEP = 320
+ONSET_GAPS = range(18)
+ONSET_HELD_WORDS = 8
+
+
+def onset_points():
+    """Every transition alike, tiles 0 to 5 at (0, 0), tile 6 at (3, -3) and tile 7 at (8, -8)."""
+    low = [[0] * TRANSITIONS, [0] * TRANSITIONS]
+    high = [[8] * TRANSITIONS, [-8] * TRANSITIONS]
+    return [low, low, low, low, high]
+
+
+def onset_samples():
+    """Far and near pairs in turn, and the switch pair after the regular traceback start ONSET_START.
+
+    Every branch metric is 127 at a far pair and 0 at a near pair, so the 64 path metrics stay equal
+    and the decided path keeps state (0, 0). One reader of a far pair replaced by the near pair's
+    lowers a metric by 32 or more, which draws the path through it. The switch pair favours tile 7
+    by 5, so the traceback from ONSET_START decodes offset 0 and one from a step later offset 7.
+    """
+    samples = [ONSET_FAR if step % 2 == 0 else ONSET_NEAR for step in range(ONSET_LENGTH)]
+    samples[ONSET_START + 1] = ONSET_SWITCH
+    return samples
 
 
 # CASES
@@ -356,8 +397,20 @@ def case_ties():
     case = Case("ties")
     case.write_set(10, tie_points())
     case.write_config(16, 10)
+    case.hold_output(0)
     for samples in tie_sectors():
         case.pairs(samples)
+
+    # stall onsets at every stage around a regular traceback start
+    case.hold_output(ONSET_HELD_WORDS)
+    case.write_set(7, onset_points())
+    case.write_config(16, 7)
+    samples = onset_samples()
+    for gap in ONSET_GAPS:
+        case.pairs(samples[:ONSET_GAP_STEP], last=False)
+        case.gap(gap)
+        case.pairs(samples[ONSET_GAP_STEP:], first=False)
+        case.hold_output(ONSET_HELD_WORDS)
     return case
 
 

@@ -412,9 +412,12 @@ module vd_top_tb;
 
   // OUTPUT READY DRIVER
   // Drivers change inputs at falling edges and read the monitor's counters there, clear of the sampling edge.
+  // A case can hold back a number of words, which sets the word at which the next stall starts.
   int unsigned ready_random = 32'h1b873593;
   longint hold_after = HOLD_FIRST;
   int holds_done = 0;
+  bit output_held = 1'b0;
+  int take_limit = 0;
 
   initial begin
     wait (started);
@@ -437,6 +440,7 @@ module vd_top_tb;
         out_ready = 1'b0;
         repeat (THROTTLE_SHORTEST + ready_random % 32) @(negedge clk_core);
       end else if (!stalls) begin
+        out_ready = !output_held || received < take_limit;
         @(negedge clk_core);
       end else begin
         ready_random = step_random(ready_random);
@@ -638,10 +642,15 @@ module vd_top_tb;
           gap(int'(record[31:0]));
         end
         8'h08: wait_words(words_before[i]);
+        8'h09: begin
+          output_held = 1'b1;
+          take_limit = words_before[i] - int'(record[15:0]);
+        end
         default: fail($sformatf("record %0d has unknown type %h", i, record[79:72]));
       endcase
     end
     ring_settle();
+    output_held = 1'b0;
     wait_words(expected_total);
     gap(2000);
   endtask
