@@ -333,7 +333,71 @@ signoff:
 	status=0; \
 	$(MAKE) build/vd_tile/final.gds build/vd_top/final.gds || status=1; \
 	if [ $$status = 0 ]; then \
-	  for step in signoff-vd_tile signoff-vd_top $(OWN_CHECKS); do $(MAKE) $$step || status=1; done; \
+	  for step in signoff-vd_tile signoff-vd_top $(OWN_CHECKS) views; do $(MAKE) $$step || status=1; done; \
 	fi; \
 	echo "signoff: wall time $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# Each level's GDS, LEF, DEF, netlists, parasitics, Liberty and standalone SDC under
+# build/views/LEVEL/, read back by the tools that consume them and held against
+# sign-off's slacks, so sign-off runs first. The views take build/LEVEL/final.* as they
+# stand and remake no layout stage. Sessions run a thread each, VIEW_JOBS at a time.
+# One set of extraction rules serves all three corners, as in sign-off, so each level
+# has one SPEF. The Liberty of a corner is written from that corner's func SDC.
+VIEWS := build/views
+VIEW_WORK := $(VIEWS)/work
+VIEW_LEVELS := vd_tile vd_top
+VIEW_CORNERS := SS TT FF
+VIEW_JOBS := 4
+# A session of flow/lib/views.tcl for level $(1), named $(2), with the settings $(3).
+view_session = start=$$(date +%s); \
+  $(3) BLOCK=$(1) THREADS=1 KIT_LIB=$(VIEW_WORK)/kit openroad -no_init -no_splash -exit -threads 1 flow/lib/views.tcl \
+  > $(VIEW_WORK)/$(1).$(2).log 2>&1 || { tail -3 $(VIEW_WORK)/$(1).$(2).log; exit 1; }; \
+  echo "views: $(1) $(2) in $$(( $$(date +%s) - start )) s"
+view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .def .v .spef .pins .lef .lvs.v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner)_min.lib .func.$(corner).sdc .shift.$(corner).sdc))
+
+# OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1, as in the
+# shift mode, and would leave the registers behind it out of the clocks' mean arrival.
+# The view sessions read the kit's sequential Liberty without the ICG arcs' when
+# conditions, as sign-off times them.
+$(VIEW_WORK)/kit/.done: $(KIT_STAMP)
+	mkdir -p $(@D)
+	for file in $(KIT_LIB)/*.lib; do \
+	  case $$file in \
+	    *_SEQ_*) sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $$file > $(@D)/$$(basename $$file) ;; \
+	    *) ln -sf $(CURDIR)/$$file $(@D)/ ;; \
+	  esac; \
+	done
+	touch $@
+
+define level_views
+$(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).def $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).spef:
+	mkdir -p $$(@D)
+	cp build/$(1)/final$$(suffix $$@) $$@
+
+$(VIEWS)/$(1)/$(1).pins: constraints/$(1).pins
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).lvs.v &: flow/lib/views.tcl
+	mkdir -p $$(@D) $(VIEW_WORK)
+	$$(call view_session,$(1),layout,VIEW=layout)
+
+$(VIEWS)/$(1)/$(1).%.sdc: $(VIEWS)/$(1)/$(1).spef $(VIEW_WORK)/kit/.done flow/lib/views.tcl flow/lib/standalone_sdc.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	$$(call view_session,$(1),sdc.$$*,VIEW=sdc MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)))
+
+$(VIEWS)/$(1)/$(1)_%.lib $(VIEWS)/$(1)/$(1)_%_min.lib &: $(VIEWS)/$(1)/$(1).func.%.sdc $(VIEWS)/$(1)/$(1).spef flow/lib/views.tcl flow/lib/timing_view.tcl
+	$$(call view_session,$(1),liberty.$$*,VIEW=liberty CORNER=$$*)
+endef
+$(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
+
+.PHONY: views
+views:
+	rm -rf $(VIEWS)
+	start=$$(date +%s); \
+	$(MAKE) -j$(VIEW_JOBS) $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level))); \
+	echo "views: written in $$(( $$(date +%s) - start )) s"
+	KIT_LIB=$(VIEW_WORK)/kit $(PYTHON) scripts/check_views.py --views $(VIEWS) --signoff $(SIGNOFF_OUT) \
+	  --work $(CHECK_WORK)/views --threads $(VIEW_JOBS)

@@ -1,0 +1,70 @@
+source flow/lib/common.tcl
+
+set views build/views/$top
+set work build/views/work
+set view $::env(VIEW)
+
+# LAYOUT VIEWS
+# The abstract and the netlist for LVS, which keeps taps, decap and filler and
+# names each cell's supply pins.
+if {$view eq "layout"} {
+  read_db $build/final.odb
+  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  write_verilog -include_pwr_gnd $views/$top.lvs.v
+  exit
+}
+
+set corner $::env(CORNER)
+read_kit $corner
+read_db $build/final.odb
+
+# STANDALONE SDC
+# Read as sign-off reads it: the layout's parasitics first, no flow switches.
+if {$view eq "sdc"} {
+  set mode $::env(MODE)
+  read_spef $views/$top.spef
+  set ::clock_tree_built 1
+  unset -nocomplain ::flow_scan_free
+  source flow/lib/standalone_sdc.tcl
+  standalone_sdc constraints/$top.$mode.sdc $views/$top.$mode.$corner.sdc $corner $work
+
+  # INPUT SLEWS
+  # The slew of each input's driving cell, clocks too, by which the Liberty session
+  # drives the input in its place.
+  if {$mode eq "func"} {
+    set handle [open $work/$top.$corner.slews w]
+    foreach port [all_inputs] {
+      set pin [sta::get_port_pin $port]
+      puts $handle [list [get_full_name $port] [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    }
+    close $handle
+  }
+  exit
+}
+
+# LIBERTY
+# One corner a session, since with several loaded every view takes the slow
+# clock-to-output. The view is written from the standalone func SDC of its corner,
+# with scan_en free so that it keeps the scan arcs. Its arcs start at the pins: the
+# SDC's driving cells are left out as it is read, the clocks' since write_timing_model
+# would count them into every arc, the others' since the next level drives the pins
+# itself. Each input, clocks too, takes its driving cell's slew instead, without which
+# the clock trees ran about 5 ps fast. flow/lib/timing_view.tcl then mends the view's
+# checks and writes its early twin.
+rename ::set_driving_cell {}
+proc ::set_driving_cell {args} {}
+read_constraints func $views/$top.func.$corner.sdc
+set handle [open $work/$top.$corner.slews]
+foreach line [split [string trim [read $handle]] "\n"] {
+  lassign $line name rise fall
+  set_input_transition -rise $rise [get_ports $name]
+  set_input_transition -fall $fall [get_ports $name]
+}
+close $handle
+read_spef $views/$top.spef
+unset_case_analysis [get_ports scan_en]
+write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+source flow/lib/timing_view.tcl
+lassign [view_checks $views/$top.func.$corner.sdc] checks bounds
+set arrivals [view_outputs]
+rewrite_view $views/${top}_$corner.lib $views/${top}_${corner}_min.lib $checks $bounds $arrivals
