@@ -325,8 +325,9 @@ check-scan:
 # Both levels to GDS, the signoff command on each, then every own check. A failing step
 # does not stop the later ones, and the target fails if any failed. Every step is a
 # sub-make, so that make -n runs none of them.
+# The runs record their figures in runs/signoff.csv, which is committed by hand.
 signoff-vd_tile signoff-vd_top: signoff-%:
-	signoff run -j $(THREADS) signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+	signoff run -j $(THREADS) signoff/$*.toml --record --out $(SIGNOFF_OUT)/$*
 
 signoff:
 	start=$$(date +%s); \
