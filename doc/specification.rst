@@ -435,8 +435,8 @@ trees below its branches to the builder.
   register on a cluster of the rest of its bin, and in record 30 the router took
   that leaf 168 um round the middle channel, to 145 ps of slew at its clock pin
   at TT. On the placement of record 31 the rule selects one register,
-  tile_rst_n$_DFF_P_, 34.0 um from the rest of bin 0_1. The clock stage's log
-  names every register it selects.
+  tile_rst_n$_DFF_P_, 34.0 um from the rest of bin 0_1, and on that of record
+  35 none. The clock stage's log names every register it selects.
 
 Power grid of the top
 ---------------------

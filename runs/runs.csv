@@ -30,3 +30,7 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 29,vd_top,final,58.9,0.0,0.5,0,0,28917,3781.9,53.4,0.0,vd_top_8_channel.rst
 30,vd_top,final,56.7,0.0,-0.2,0,0,28943,3783.9,53.4,0.0,vd_top_8_channel.rst
 31,vd_top,final,51.1,0.0,3.3,0,0,29235,3805.3,53.4,0.0,vd_top_9_closure.rst
+32,vd_tile,final,-13.9,-85.6,7.3,0,,23504,2975.7,63.5,1.6,vd_top_10_clean_rebuild.rst
+33,vd_tile,route,-59.1,-1346.6,11.8,0,,,,,,vd_top_10_clean_rebuild.rst
+34,vd_tile,final,1.5,0.0,9.0,0,0,23353,2957.1,63.1,0.2,vd_top_10_clean_rebuild.rst
+35,vd_top,final,45.2,0.0,7.8,0,0,29611,3824.9,53.5,0.0,vd_top_10_clean_rebuild.rst
