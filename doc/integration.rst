@@ -432,15 +432,16 @@ Open items:
   registers in the south band. The die is 63,582 um2 against the locked
   63,781 um2, since the floorplan sized the band above the survivor macros
   from the new tile's smaller cell area. Both are fixed in the top's clock and
-  floorplan stages, before routing.
+  floorplan stages, before routing. With the die 0.54 um lower, the tile's
+  feed points of the sign-off configuration no longer match this floorplan
+  (check-sources), so the tile's IR figure rests on the locked outline's.
+- ``make signoff`` printed a wall time of 297 min for record 35.
 - The top's flow and sign-off read the flow's own tile Liberty. The hand-off
   tile views are up to 46 ps less optimistic on hold at the tile's ports, and
   the views' read-back times the top on them as the stand-in.
 - The top's closure stage routes every net again after its edits, since an
   incremental route left markers. Its 10 ps hold margin covers the drift of
   that route.
-- ``make signoff`` from an empty build folder takes 4 h 13 min to the top's
-  GDS and about 5 h with both sign-off runs and the own checks (record 35).
 - The neighbor loop's budget split moved 20 ps to the launch tile
   (Schladming-VD specification, section Timing budgets). The loop's total is
   unchanged.

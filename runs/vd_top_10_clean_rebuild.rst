@@ -113,7 +113,8 @@ wire, top and tile              502,720 and 117,517 um  501,508 and 114,046 um
 die area, top                   63,781.6 um2            63,582.0 um2
 ==============================  ======================  ======================
 
-Own checks on records 34 and 35 (``make signoff``), all pass:
+Own checks on records 34 and 35 (``make signoff``). All pass but
+check-sources:
 
 ============================  ==========================================
 Check                         Result
@@ -127,8 +128,16 @@ check-skew                    clk_core 95.6 ps at SS, 61.5 ps at FF (limit
 check-slvt                    tile 0.2%, top 0.0%
 check-utilization             tile 63.1%, top 53.5% flat
 check-passthru                264 bits through exactly 2 registers
-check-xprop, check-scan       pass
+check-xprop, check-scan       pass (38 chains of the top, 4 of the tile)
+check-sources                 FAIL: the tile's feed points from this
+                              floorplan (1,326 VDD, 1,300 VSS) differ from
+                              signoff/vd_tile.toml (1,352 each)
 ============================  ==========================================
+
+check-sources fails for the same cause as the die area. The tiles stand
+0.54 um lower against the M8 straps, so the straps cross tile 0's M5 pins at
+other heights. The tile's IR figure of record 34 used the committed points
+of the locked outline, which the next top run restores.
 
 The flat clk_core skew at SS rose from 87.3 to 95.6 ps (586.2 ps at
 u_survivor.write_dec[64] to 681.8 ps in tile 0). At FF the latest flop,
@@ -149,11 +158,11 @@ top closure (repair, full route)       74
 top final and GDS                      2
 tile sign-off                          16
 top sign-off                           17
-own checks                             about 10
+own checks                             11
 =====================================  ==========
 
-From start (06:54:53) to the top's GDS took 4 h 13 min, and to the end of the
-own checks about 5 h. The top's three routes take 3 h 36 min of it.
+From start (06:54:53) to the top's GDS took 4 h 13 min. ``make signoff``
+printed ``signoff: wall time 297 min, FAIL``. The top's three routes take 3 h 36 min of it.
 
 What was not done
 -----------------
@@ -164,4 +173,11 @@ What was not done
   sign-off runs' ``--record``). None of these commits changed an input of a
   layout stage, and no stage ran again. The sign-off runs and own checks ran
   on d7b9a7a, and ``make views`` was not part of that run's list.
-- The top was not rebuilt after the two misses, and no release run was made.
+- ``make views`` ran after the sign-off runs, on d7b9a7a, in 333 s. Its
+  read-back failed on one item: ``FAIL vd_top.lef: no obstruction over the
+  block on M1 M2 M3``, which passed on record 31 and was not traced. The
+  rest passed. The netlists, SPEF and standalone SDC gave sign-off's worst
+  slacks within 0.5 ps, and the Liberty ports lay within 4.7 ps of the
+  netlists. The top timed on the hand-off tile views held at +5.7 ps hold at
+  FF (sign-off +7.8 ps), or +5.7 ps at the tile pins (sign-off +17.0 ps).
+- The top was not rebuilt after the misses, and no release run was made.

@@ -51,11 +51,14 @@ Closed:
   the tile's mutant 103 and the top's former mutant 6 (run record
   `runs/bench_mutants.rst`).
 - Hand-off views. `make views` writes and reads back every view of both
-  levels. On record 31's layouts the read-back passed with no finding, and the
-  top timed on the hand-off tile views kept its sign-off slacks (section Use).
+  levels (section Use). On record 35's layouts the netlists, SPEF and SDC give
+  sign-off's worst slacks within 0.5 ps, and the Liberty ports lie within
+  4.7 ps of the netlists. The top timed on the hand-off tile views holds at
+  +5.7 ps at FF (sign-off +7.8 ps), +5.7 ps at the tile pins (sign-off
+  +17.0 ps).
 - Integration notes in `doc/integration.rst`.
 - The tile signs off on the clean rebuild (record 34), and every own check
-  passes on records 34 and 35.
+  but check-sources passes on records 34 and 35.
 
 Open:
 - **Top clock-pin slew** (record 35): 154 ps at TT against 60 ps, 55 pins on
@@ -67,11 +70,17 @@ Open:
   63,782 um2. The top's floorplan sizes the band above the survivor macros
   from the tile's latest cell area, which the new tile brought down by
   13.9 um2. It must take the outline frozen at RTL freeze instead.
-- Both need one more run of the top from its floorplan, about 3 h 50 min to
+- check-sources (record 35): with the tiles 0.54 um lower, the top's M8 straps
+  cross the tile's M5 pins at other heights, so the tile's feed points no
+  longer match `signoff/vd_tile.toml`. The locked outline restores them.
+- All three need one more run of the top from its floorplan, about 3 h 50 min to
   GDS. Release 1.0 waits for it: no release run was made.
 - `make signoff` from an empty build folder: 4 h 13 min to the top's GDS and
-  about 5 h with both sign-off runs and the own checks (record 35). The
+  297 min in all with both sign-off runs and the own checks (record 35). The
   views were built afterwards.
+- Views read-back on record 35: one finding, `vd_top.lef: no obstruction
+  over the block on M1 M2 M3`. The top's abstract leaves part of M1 to M3
+  open near an edge; on record 31 it passed. Not yet traced.
 - The top's flow and sign-off read the flow's tile Liberty, which the hand-off
   view method shows 19 to 46 ps optimistic on hold at the tile's ports. The
   views' read-back times the top on the hand-off tile views as the stand-in
