@@ -90,8 +90,8 @@ Open:
   typical only.
 - The closure stage routes every net again after its edits, since an
   incremental route left markers that were not traced.
-- The top's hold buffers (about 4,800, about 1,900 of them on scan hops between
-  clock branches) are an area and power recovery job.
+- The top's hold buffers, many of them on scan hops between clock branches,
+  are an area and power recovery job; they were not counted on record 35.
 - Mutant survivors that no port-level test reaches: the FIFO's write clock
   edge and one engine's issue flag (`runs/bench_mutants.rst`).
 
