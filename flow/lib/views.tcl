@@ -7,9 +7,47 @@ set view $::env(VIEW)
 # LAYOUT VIEWS
 # The abstract and the netlist for LVS, which keeps taps, decap and filler and
 # names each cell's supply pins.
+# The abstract writer bloats each layer only to its outermost shape, which in record 35
+# left a 0.047 um strip of M1 to M3 open along the top's south edge. Each layer's one
+# obstruction is widened to the outline.
+proc widen_obstructions {file} {
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set width ""
+  set section ""
+  set counts [dict create]
+  set result {}
+  foreach line $lines {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$section eq "obs" && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      dict incr counts $layer
+      set line "${indent}RECT 0 0 $width $height ;"
+    } elseif {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
+      set section ""
+    }
+    lappend result $line
+  }
+  if {$width eq "" || [dict size $counts] == 0} {
+    utl::error FLW 60 "$file has no SIZE or no obstructions"
+  }
+  dict for {layer count} $counts {
+    if {$count != 1} {
+      utl::error FLW 61 "$file has $count obstructions on $layer, not one"
+    }
+  }
+  set handle [open $file w]
+  puts -nonewline $handle [join $result "\n"]
+  close $handle
+}
+
 if {$view eq "layout"} {
   read_db $build/final.odb
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  widen_obstructions $views/$top.lef
   write_verilog -include_pwr_gnd $views/$top.lvs.v
   exit
 }

@@ -1,20 +1,19 @@
 # CORE
-# The core is sized from the synthesized cells, scan flops included, at the planned
-# utilization, and snapped to whole sites and rows.
-set site_width 0.054
-set row_height 0.270
+# The die is the outline frozen at RTL freeze. The synthesized cells, scan flops
+# included, must fit it at no more than the planned utilization.
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_area [expr {$cell_area / $utilization}]
-set core_width [expr {$site_width * ceil(sqrt($core_area / $aspect) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set sized [expr {$cell_area / ($core_width * $core_height)}]
+puts [format "cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $core_width $core_height $die_width $die_height [expr {100.0 * $sized}]]
+if {$sized > $utilization} {
+  utl::error FLW 17 [format "cells fill %.1f%% of the frozen core, more than %.0f%%" [expr {100.0 * $sized}] [expr {100.0 * $utilization}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

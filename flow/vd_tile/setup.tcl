@@ -8,8 +8,10 @@ set hardened_blocks {}
 set slvt_repair 0
 
 # FLOORPLAN
-set utilization 0.60
-set aspect [expr {57.0 / 73.0}]           ;# core height over width
+# The die is the outline frozen at RTL freeze (um).
+set die_width 79.596
+set die_height 62.640
+set utilization 0.60                       ;# most the synthesized cells may fill
 set core_margin 1.08                       ;# four rows, a multiple of the site width
 
 # PIN SIDES

@@ -122,8 +122,22 @@ puts "clock: $lone_count lone registers"
 # CLOCK GATE CLONES
 # A gate whose registers spread over several bins is cloned, one gate a bin, each with
 # the original's enable and test enable. A single tree below a gate that reaches across
-# the survivor row spread its registers over 92 ps. Bins of fewer than eight registers
-# stay with the largest.
+# the survivor row spread its registers over 92 ps. A bin of fewer than eight registers
+# joins the nearest bin of eight or more, by centroid, if that lies within a bin width,
+# and keeps a clone of its own otherwise. In record 35 one middle-channel register
+# joined the survivor write gate's largest bin, 130 um away in the south band, and the
+# tree builder left seven leaf buffers in the channel (154 ps of slew at TT, limit 60).
+set merge_distance $bin_width
+proc centroid {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [iterm_xy $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
 set clones {}
 foreach iterm $gate_pins {
   set gate [$iterm getInst]
@@ -140,10 +154,30 @@ foreach iterm $gate_pins {
       set largest $key
     }
   }
+  set anchors {}
+  dict for {key pins} $groups {
+    if {$key eq $largest || [llength $pins] >= 8} {
+      lappend anchors $key [centroid $pins]
+    }
+  }
   foreach key [dict keys $groups] {
-    if {$key ne $largest && [llength [dict get $groups $key]] < 8} {
-      dict lappend groups $largest {*}[dict get $groups $key]
+    if {[dict exists $anchors $key]} continue
+    lassign [centroid [dict get $groups $key]] x y
+    set nearest inf
+    dict for {anchor spot} $anchors {
+      lassign $spot anchor_x anchor_y
+      set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set target $anchor
+      }
+    }
+    if {$nearest <= $merge_distance} {
+      dict lappend groups $target {*}[dict get $groups $key]
       dict unset groups $key
+    } else {
+      puts [format "clock: %d registers of %s in bin %s, %.1f um from the nearest larger bin, get a clone" \
+        [llength [dict get $groups $key]] [$gate getName] $key [ord::dbu_to_microns $nearest]]
     }
   }
   foreach key [dict keys $groups] {

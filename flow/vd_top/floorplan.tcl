@@ -41,8 +41,7 @@ proc dbu {value} {
 
 # FLAT UTILIZATION
 # Standard cells of the top and of the eight tiles, and the macros, over the core. The
-# tile's cell area comes from its latest database before fill. The logic rows above the
-# survivor macros take up what the target leaves, at least band_logic.
+# tile's cell area comes from its latest database before fill.
 set cells 0.0
 foreach inst [$db_block getInsts] {
   set master [$inst getMaster]
@@ -69,13 +68,17 @@ lassign [master_size fakeram7_128x64] survivor_width survivor_height
 lassign [master_size fakeram_256x64] table_width table_height
 lassign [master_size fakeregfile_64x64] fifo_width fifo_height
 set column_width [expr {max($table_width, $fifo_width)}]
-set core_width [snap [expr {$column_width + $access_channel + 4 * $tile_width + 3 * $tile_channel + $east_margin}] 0.054]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set spaces_width [snap [expr {$column_width + $access_channel + 4 * $tile_width + 3 * $tile_channel + $east_margin}] 0.054]
+if {abs($spaces_width - $core_width) > 1e-6} {
+  utl::error FLW 15 [format "tiles, macros and spaces take %.3f um of a core %.3f um wide" $spaces_width $core_width]
+}
 set fixed_height [expr {$survivor_height + 2 * $tile_height + $middle_channel + $corridor}]
-set band_logic [expr {max($band_logic, ($cells + 8 * $tile_cells) / $utilization / $core_width - $fixed_height)}]
-set core_height [snap [expr {$fixed_height + $band_logic}] 0.270]
 set band_logic [expr {$core_height - $fixed_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+if {$band_logic < $band_logic_least - 1e-6} {
+  utl::error FLW 16 [format "the band above the survivor macros is %.3f um, less than %.2f um" $band_logic $band_logic_least]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -7,8 +7,10 @@ set hardened_blocks {vd_tile}
 set slvt_repair 0
 
 # FLOORPLAN
-# The outline follows from the tiles, the macros and these spaces (um). The rows of
-# logic above the survivor macros take the height that the flat utilization leaves.
+# The die is the outline frozen at RTL freeze (um). The tiles, the macros and these
+# spaces fill its width, and the rows of logic above the survivor macros its height.
+set die_width 369.684
+set die_height 172.530
 set utilization 0.52                       ;# flat: all standard cells and macros over the core
 set core_margin 2.16
 set access_channel 8.64                    ;# between macro pins and their neighbors, rows survive the halos
@@ -18,7 +20,7 @@ set tile_channel 4.32                      ;# between tiles of a row
 # which the global route took down the tile channels and along the south band.
 set middle_channel 6.48                    ;# broadcast registers, ld bus and clock trunk
 set corridor 4.32                          ;# pass-through flops and repeaters
-set band_logic 9.72                        ;# least rows above the survivor macros
+set band_logic_least 9.72                  ;# rows above the survivor macros
 set column_gap 2.16                        ;# between the table and the FIFO in the west column
 set pair_gap 2.16                          ;# between the backs of two survivor pairs
 set macro_halo 1.08
