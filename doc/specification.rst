@@ -358,10 +358,15 @@ die                        369.684 x 172.530
 =========================  ==================================================
 
 The flat utilization counts all standard cells of the top and of the eight
-tiles plus the macros, over the top's core. The logic rows above the survivor
-macros take the height that 52% leaves, at least 9.72 um. On the synthesized top
-and the routed tile of record 16 (2,971.0 um2 before fill) this gives
-2,928 + 8 x 2,971.0 + 5,270 = 31,966 um2, or 52.0%. The placement tool's
+tiles plus the macros, over the top's core. The outline was sized at RTL freeze
+so that the logic rows above the survivor macros took the height that 52% left,
+at least 9.72 um. On the synthesized top and the routed tile of record 16
+(2,971.0 um2 before fill) this gave 2,928 + 8 x 2,971.0 + 5,270 = 31,966 um2,
+or 52.0%. Both floorplans now take the die from these frozen figures and only
+report the utilization, since a tile that came out 13.9 um2 smaller made the
+top's die 0.54 um lower in record 35. The tile's floorplan stops if the
+synthesized cells fill more than 60% of its core, the top's if the tiles,
+macros and spaces do not fill its width or leave less than 9.72 um of rows. The placement tool's
 figure, which counts each tile's whole footprint, is 78.2%. The width is set by
 the four tiles and the west column, so 2.17:1 is as close to 2:1 as this
 structure allows.
@@ -419,7 +424,11 @@ trees below its branches to the builder.
   a tree below it; every clock gate with the tree below it; the eight tiles'
   clk_core pins; the SRAMs' clock pins. A gate whose registers lie in several
   bins is cloned, one gate a bin, each clone with the original's enable and
-  test enable.
+  test enable. A bin of fewer than eight of a gate's registers joins the
+  nearest bin of eight or more whose centroid lies within 60 um, and gets a
+  clone of its own otherwise. When such bins joined the largest, one
+  middle-channel register hung on a south-band tree in record 35, and seven
+  leaves stood 50 to 157 um from their registers (154 ps of slew at TT).
 - Every branch hangs on the leaf of its column through a BUFx6f tap and a
   delay line of BUFx2 cells at its root. The tap keeps a change in one line
   from moving the other branches.
