@@ -119,4 +119,4 @@ dict for {name arrival} $arrivals {
 puts [format "eco: %d clock cells swapped to SLVT, WNS %.1f ps, worst hold %.1f ps" [llength $clock_swapped] \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-write_db $build/5_slew.odb
+write_db $build/5_swap.odb
