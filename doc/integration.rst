@@ -6,9 +6,8 @@ hardened in ASAP7 as one partition. It holds eight instances of the hardened
 tile ``vd_tile`` (``g_tile[0].u_tile`` to ``g_tile[7].u_tile``, one per offset state) beside the
 sample FIFO, the response table, the survivor memory with traceback, the output,
 the register ring and a 264-bit pass-through bus. It runs clk_core at 800 MHz
-and decides one bit per cycle. On the clean rebuild of records 34 and 35 the
-tile says SIGNOFF PASS and the top misses two checks, clock-pin slew at TT and
-its die-area goal (section Known limits).
+and decides one bit per cycle. On the release rebuild (records 36 and 39)
+both levels say SIGNOFF PASS, with ``--release`` too.
 
 The ports, the ring's registers and every reset and handshake rule are in the
 Schladming-VD interface note. The algorithm, the floorplan and the clock tree
@@ -71,27 +70,23 @@ Figures of the signed-off layouts:
 ===========================  ==================  ==================  ============
 Figure                       vd_tile             vd_top              Records
 ===========================  ==================  ==================  ============
-die (um)                     79.596 x 62.640     369.684 x 171.990   34, 35
-core (um)                    77.436 x 60.480     365.364 x 167.670   34, 35
-cells, own level             23,353              29,611              34, 35
-utilization                  63.1% of its core   53.5% flat          34, 35
-worst setup, func SS         +1.5 ps             +45.2 ps            34, 35
-worst hold, func FF          +9.0 ps             +7.8 ps             34, 35
-clock-pin slew at TT         41.1 ps (limit 60)  154.0 ps (limit     34, 35
-                                                 60), missed
-power, workload at TT        5.94 mW             122.9 mW, tiles     34, 35
+die (um)                     79.596 x 62.640     369.684 x 172.530   36, 39
+core (um)                    77.436 x 60.480     365.364 x 168.210   36, 39
+cells, own level             23,353              29,635              36, 39
+utilization                  63.1% of its core   53.3% flat          36, 39
+worst setup, func SS         +1.5 ps             +8.8 ps             36, 39
+worst hold, func FF          +9.0 ps             +8.0 ps             36, 39
+clock-pin slew at TT         41.1 ps (limit 60)  41.2 ps (limit 60)  36, 39
+power, workload at TT        5.94 mW             122.8 mW, tiles     36, 39
                                                  included
 ===========================  ==================  ==================  ============
-
-The top's die of record 35 is 0.54 um lower than the locked outline
-(369.684 x 172.530 um), which the next run restores.
 
 Outline and pins
 ----------------
 
 Both outlines are fixed: the die of ``vd_top`` is 369.684 x 172.530 um and
 that of ``vd_tile`` 79.596 x 62.640 um, held as goals by the locked limits.
-Record 35's top missed its goal by 0.54 um of height (section Known limits). The
+Both floorplans take these figures and stop if the design no longer fits. The
 floorplan is in the Schladming-VD specification, section Floorplan.
 
 Every pin stands where its level's pin order file puts it
@@ -102,7 +97,7 @@ layer. Positions below are pin centres in um along the edge, from its south end
 on the west and east edges and from its west end on the south edge. They are
 computed from the pin files with the floorplan's own placement procedure.
 
-The layouts of records 34 and 35 place every pin as below.
+The layouts of records 36 and 39 place every pin as below.
 
 ``vd_top``, no pins on the north and south edges:
 
@@ -203,9 +198,9 @@ The 3% static drop is shared out between the levels:
 =========  ======  ========  ========  ============================================
 Level      Share   VDD       VSS       Run
 =========  ======  ========  ========  ============================================
-vd_tile    1.0%    0.15%     0.12%     record 34
-vd_top     2.0%    1.00%     1.90%     record 35
-sum        3.0%    1.15%     2.02%     .
+vd_tile    1.0%    0.15%     0.12%     record 36
+vd_top     2.0%    1.00%     1.88%     record 39
+sum        3.0%    1.15%     2.00%     .
 =========  ======  ========  ========  ============================================
 
 Clocks
@@ -221,9 +216,9 @@ the ports, which sign-off measures at every corner:
 Clock          func      shift  Mean arrival,          Port registers from the  Limit,   Run
                                 SS / TT / FF (ps)      mean, SS / TT / FF (ps)  func
 =============  ========  =====  =====================  =======================  =======  =========
-clk_core       1,250 ps  10 ns  587.8 / 454.9 / 378.4  32.9 / 23.9 / 20.4       62.5 ps  record 35
-clk_ring       10 ns     10 ns  149.3 / 110.3 / 88.7   10.3 / 7.6 / 6.5         500 ps   record 35
-tile clk_core  1,250 ps  10 ns  148.6 / 109.5 / 87.5   10.6 / 8.5 / 8.3         62.5 ps  record 34
+clk_core       1,250 ps  10 ns  505.2 / 388.6 / 322.5  26.4 / 23.7 / 22.9       62.5 ps  record 39
+clk_ring       10 ns     10 ns  148.8 / 109.9 / 88.4   7.7 / 5.4 / 4.7          500 ps   record 39
+tile clk_core  1,250 ps  10 ns  148.6 / 109.5 / 87.5   10.6 / 8.5 / 8.3         62.5 ps  record 36
 =============  ========  =====  =====================  =======================  =======  =========
 
 Sign-off takes the mean at the port register nearest to it and counts a max
@@ -237,11 +232,9 @@ time comes out of its own share of the port budget (section Port budgets), and
 for hold its data must not change before that time.
 
 Of the 100 ps limit across the hierarchy, the clk_core flops of the top and the
-tiles take 95.6 ps at SS (586.2 to 681.8 ps after the clk_core pin) and 61.5 ps
-at FF (check-skew, record 35). The earliest is a survivor write register
-below the u_survivor.u_gate_write gate, whose tree is the open clock-pin slew
-item. With 4.4 ps left at SS, the SoC cannot count its own interface registers
-under the same limit.
+tiles take 85.7 ps at SS (509.4 to 595.1 ps after the clk_core pin) and 70.2 ps
+at FF (check-skew, record 39). With 14.3 ps left at SS, the SoC cannot count
+its own interface registers under the same limit.
 
 Resets
 ------
@@ -294,8 +287,8 @@ test_mode        .                                            .           held a
 resets           rst_core_n, rst_ring_n                       async       section Resets  section Resets
 ===============  ===========================================  ==========  ==============  ==============
 
-All port paths pass in every mode and corner of record 35. The top's worst
-setup path, +45.2 ps at func SS, is one of them: smp_first to the FIFO's count
+All port paths pass in every mode and corner of record 39. The top's worst
+setup path, +8.8 ps at func SS, is one of them: smp_first to the FIFO's ready
 register.
 
 scan_en is held by case analysis in both modes, so no sign-off mode times it.
@@ -358,7 +351,7 @@ top                         32 to 36         clk_core  700, 701, 701, 700, 701  
 top                         37               clk_ring  177                         yes
 ==========================  ===============  ========  ==========================  ===========
 
-The lengths are those of record 34 (tile) and record 35 (top), and
+The lengths are those of record 36 (tile) and record 39 (top), and
 check-scan shifts every chain of both final netlists of those records. ASAP7 scan
 flops have only an inverting output, so a chain of odd length shows the
 complement of its input at scan_out.
@@ -418,24 +411,24 @@ Thin margins:
 ===========================  ===========  ========  ==========
 Margin                       Figure       Limit     Run
 ===========================  ===========  ========  ==========
-top hold, func FF            +7.8 ps      0         record 35
-top VSS drop                 1.90%        2.0%      record 35
-tile setup, func SS          +1.5 ps      0         record 34
-flat clk_core skew, SS       95.6 ps      100 ps    record 35
+top setup, func SS           +8.8 ps      0         record 39
+top hold, func FF            +8.0 ps      0         record 39
+top VSS drop                 1.88%        2.0%      record 39
+tile setup, func SS          +1.5 ps      0         record 36
+data slew, ld_data[38] D     319.4 ps     320 ps    record 39
+neighbor tiles 0 and 1, FF   45.3 ps      50 ps     record 39
 ===========================  ===========  ========  ==========
 
 Open items:
 
-- Record 35's top misses two sign-off items. Clock-pin slew at TT is 154 ps
-  (limit 60) at 55 registers below the u_survivor.u_gate_write clock gate,
-  whose leaf drivers stand in the middle channel, up to 157 um from their
-  registers in the south band. The die is 63,582 um2 against the locked
-  63,781 um2, since the floorplan sized the band above the survivor macros
-  from the new tile's smaller cell area. Both are fixed in the top's clock and
-  floorplan stages, before routing. With the die 0.54 um lower, the tile's
-  feed points of the sign-off configuration no longer match this floorplan
-  (check-sources), so the tile's IR figure rests on the locked outline's.
-- ``make signoff`` printed a wall time of 297 min for record 35.
+- The top's last stage before fill swaps nine cells to SLVT on the routed
+  database: the drivers of two long nets over the slew limit after the
+  closure's full route, and the delay lines, taps and trunk leaf of tiles 0
+  and 7, whose clock the routed west leaf made 50 ps late. Both faults belong
+  in the stages before routing (run record
+  runs/vd_top_11_release_rebuild.rst).
+- From an empty build folder the layouts take about 4 h to the top's GDS, and
+  each level's sign-off 16 to 17 min.
 - The top's flow and sign-off read the flow's own tile Liberty. The hand-off
   tile views are up to 46 ps less optimistic on hold at the tile's ports, and
   the views' read-back times the top on them as the stand-in.

@@ -446,6 +446,13 @@ trees below its branches to the builder.
   at TT. On the placement of record 31 the rule selects one register,
   tile_rst_n$_DFF_P_, 34.0 um from the rest of bin 0_1, and on that of record
   35 none. The clock stage's log names every register it selects.
+- After the closure, a swap stage (flow/vd_top/swap.tcl) moves the clock path
+  of any tile whose clk_core pin is more than 20 ps after the earliest tile's
+  (its delay line, tap and trunk leaf) to SLVT, on the routed wires. In
+  record 38 the routed leaf over the west column took 90.9 ps at SS against
+  38.8 ps for the next, and tiles 0 and 7 took the clock 53 and 50 ps late.
+  The same stage moves the driver of any standard cell pin over 300 ps of slew
+  at SS to SLVT.
 
 Power grid of the top
 ---------------------

@@ -34,3 +34,7 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 33,vd_tile,route,-59.1,-1346.6,11.8,0,,,,,,vd_top_10_clean_rebuild.rst
 34,vd_tile,final,1.5,0.0,9.0,0,0,23353,2957.1,63.1,0.2,vd_top_10_clean_rebuild.rst
 35,vd_top,final,45.2,0.0,7.8,0,0,29611,3824.9,53.5,0.0,vd_top_10_clean_rebuild.rst
+36,vd_tile,final,1.5,0.0,9.0,0,0,23353,2957.1,63.1,0.2,vd_top_11_release_rebuild.rst
+37,vd_top,final,13.7,0.0,7.9,0,0,29635,3827.2,53.3,0.0,vd_top_11_release_rebuild.rst
+38,vd_top,final,13.7,0.0,7.9,0,0,29635,3827.2,53.3,0.0,vd_top_11_release_rebuild.rst
+39,vd_top,final,8.8,0.0,8.0,0,0,29635,3827.2,53.3,0.0,vd_top_11_release_rebuild.rst

@@ -6,100 +6,120 @@ readers, on a trellis of 8 data states times 8 reader-offset states. It is built
 in ASAP7 as one hardened tile per offset state (`vd_tile`), placed eight times
 under the top level `vd_top`, which holds the sample FIFO, the response table
 and interpolator, the survivor memory with traceback, the output, the
-configuration ring and a 264-bit pass-through bus: 216,435 cells and 14
+configuration ring and a 264-bit pass-through bus: 216,459 cells and 14
 SRAM macros.
 
 ![vd_top: the top's cells and M1 to M5 wires beside the tiles and the SRAM macros](runs/vd_top_layout.png)
 
 ## Targets
 
-Figures of the clean rebuild (record 35 for the top, 34 for the tile):
-one `make signoff` from an empty build folder, started on commit d256460.
-The run record `runs/vd_top_10_clean_rebuild.rst` gives the detail.
+Figures of the release rebuild (record 39 for the top, 36 for the tile). A
+fresh clone of 681fc2a ran `make signoff` from an empty build folder; the top's
+stages after the closure and its sign-off then ran again on 930b7d7 and
+de3399f (section Release 1.0). The run record
+`runs/vd_top_11_release_rebuild.rst` gives the detail.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +1.5 ps, hold +9.0 ps; top: setup +45.2 ps, hold +7.8 ps at FF; flat: loops +153.8 ps setup at SS, +85.3 ps hold at FF | sign-off, records 34 and 35, d256460 |
-| cells | about 191,000 | 8 x 23,353 + 29,611 = 216,435 | records 34 and 35 |
-| sector of 34,000 steps | 34,500 cycles | 34,278 | bench `test=workload`, 3eb05cb |
-| latency, sample to decided bit | 560 cycles | 527 | bench `test=workload`, 3eb05cb |
-| stall run matches unstalled run | bit for bit | every run matches the model, on the RTL and on both netlists | bench and gatesim, records 34 and 35 |
-| tile utilization | 60% | 60% at sizing, 63.1% routed | `make check-utilization`, record 34 |
-| top utilization, flat | 52% | 53.5% on the final layouts (tool's figure 80.2%) | `make check-utilization`, record 35 |
-| SLVT share | 28% a level | tile 0.2%, top 0.0% | `make check-slvt`, records 34 and 35 |
-| clock skew at the flops | 100 ps, top and tiles | 95.6 ps at SS and 61.5 ps at FF over all 15,177 clk_core flops; neighbor tiles 44.5 ps at worst (limit 50) | `make check-skew`, record 35 |
-| port skew, clk_core at SS | 62.5 ps | 32.9 ps | sign-off, record 35 |
-| static IR drop | 3% (tile 1%, top 2%) | tile 0.15% on VDD and 0.12% on VSS, top 1.00% on VDD and 1.90% on VSS | sign-off, records 34 and 35 |
-| clock-pin slew at TT | 60 ps | tile 41.1 ps; **top 154.0 ps, missed** (55 of 3,684 pins over) | sign-off, records 34 and 35 |
-| power on the workload, TT | . | tile 5.94 mW, top 122.9 mW with the tiles | sign-off, records 34 and 35 |
-| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 of 30, 20 of 20 | sign-off, records 34 and 35 |
-| coverage | 90% lines and branches | top 99.7% and 99.4%; tile 100% | sign-off, records 34 and 35 |
-| die area (locked outline) | top 63,781 to 63,782 um2, tile 4,985 to 4,987 um2 | top **63,582 um2, missed** (die 369.684 x 171.990 um), tile 4,985.9 um2 | sign-off goals, records 34 and 35 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; **top SIGNOFF FAIL** on clocks and goals, both in `signoff/pending` | `runs/signoff.csv`, d256460 |
+| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +1.5 ps, hold +9.0 ps; top: setup +8.8 ps, hold +8.0 ps at FF; flat: loops +161.7 ps setup at SS, +69.8 ps hold at FF | sign-off and check-timing, records 36 and 39, de3399f |
+| cells | about 191,000 | 8 x 23,353 + 29,635 = 216,459 | records 36 and 39 |
+| sector of 34,000 steps | 34,500 cycles | 34,278 | bench `test=workload`, records 36 and 39 |
+| latency, sample to decided bit | 560 cycles | 527 | bench `test=workload`, records 36 and 39 |
+| stall run matches unstalled run | bit for bit | every run matches the model, on the RTL and on both netlists | bench and gatesim, records 36 and 39 |
+| tile utilization | 60% | 59.9% at sizing, 63.1% routed | `make check-utilization`, record 36 |
+| top utilization, flat | 52% | 51.8% at sizing, 53.3% on the final layouts (tool's figure 79.7%) | `make check-utilization`, record 39 |
+| SLVT share | 28% a level | tile 0.2%, top 0.0% (9 cells) | `make check-slvt`, records 36 and 39 |
+| clock skew at the flops | 100 ps, top and tiles | 85.7 ps at SS and 70.2 ps at FF over all 15,177 clk_core flops; neighbor tiles 40.7 ps at SS and 45.3 ps at FF at worst (limit 50) | `make check-skew`, record 39 |
+| port skew, clk_core at SS | 62.5 ps | 26.4 ps | sign-off, record 39 |
+| static IR drop | 3% (tile 1%, top 2%) | tile 0.15% on VDD and 0.12% on VSS, top 1.00% on VDD and 1.88% on VSS | sign-off, records 36 and 39 |
+| clock-pin slew at TT | 60 ps | tile 41.1 ps, top 41.2 ps | sign-off, records 36 and 39 |
+| data slew at SS | 320 ps | top 319.4 ps at ld_data[38]$_DFF_P_/D | sign-off, record 39 |
+| power on the workload, TT | . | tile 5.94 mW, top 122.8 mW with the tiles | sign-off, records 36 and 39 |
+| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 of 30, 20 of 20 | sign-off, records 36 and 39 |
+| coverage | 90% lines and branches | top 99.7% and 99.4%; tile 100% | sign-off, records 36 and 39 |
+| die area (locked outline) | top 63,781 to 63,782 um2, tile 4,985 to 4,987 um2 | top 63,781.6 um2 (369.684 x 172.530 um), tile 4,985.9 um2 | sign-off goals, records 36 and 39 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and with `--release` | `runs/signoff.csv`, de3399f |
 
 ## Status
 
 Closed:
-- Pin orders. Each level's pins stand where its pin order file puts them
+- Locked outline. Both floorplans take the die frozen at RTL freeze and stop
+  if the design no longer fits it. The top's die is 369.684 x 172.530 um again.
+- Pin orders. Each level's pins stand where its pin order file puts it
   (`constraints/vd_tile.pins`, `constraints/vd_top.pins`), and the floorplan
   check fails on a pin on another edge, layer or out of order. The
   specification, section Pin order, gives the reasons for each group.
-- Clock rule. The top's clock stage gives any register with no other register
-  of its bin within 20 um a bin of its own; the closure stage names no
-  instance. On record 35 the rule selected none.
+- Clock rules. The top's clock stage gives any register with no other register
+  of its bin within 20 um a bin of its own, and a clock gate's bin of fewer
+  than eight registers joins the nearest larger bin within 60 um or gets a
+  clone. No stage names an instance. Clock-pin slew at TT is 41.2 ps
+  (record 35: 154 ps).
 - Stall-onset tests. `test=ties` ends with 18 stall-onset sectors, which catch
   the tile's mutant 103 and the top's former mutant 6 (run record
   `runs/bench_mutants.rst`).
 - Hand-off views. `make views` writes and reads back every view of both
-  levels (section Use). On record 35's layouts the netlists, SPEF and SDC give
-  sign-off's worst slacks within 0.5 ps, and the Liberty ports lie within
-  4.7 ps of the netlists. The top timed on the hand-off tile views holds at
-  +5.7 ps at FF (sign-off +7.8 ps), +5.7 ps at the tile pins (sign-off
-  +17.0 ps).
+  levels (section Use), and the LEF's obstructions now cover the whole
+  outline. On record 39 the read-back found nothing: the netlists, SPEF and
+  SDC give sign-off's worst slacks within 0.5 ps, the Liberty ports lie within
+  6.4 ps of the netlists, and the top timed on the hand-off tile views holds
+  at +8.0 ps at FF (sign-off +8.0 ps), +16.6 ps at the tile pins (sign-off
+  +23.3 ps).
 - Integration notes in `doc/integration.rst`.
-- The tile signs off on the clean rebuild (record 34), and every own check
-  but check-sources passes on records 34 and 35.
+- Release 1.0 (section Release 1.0).
 
 Open:
-- **Top clock-pin slew** (record 35): 154 ps at TT against 60 ps, 55 pins on
-  seven leaves below the u_survivor.u_gate_write clock gate, whose drivers the
-  tree builder left in the middle channel, 50 to 157 um from their registers
-  in the south band. The fix belongs in the clock stage: a gate whose
-  registers lie on both sides of a tile row gets a clone for each side.
-- **Top die area** (record 35): 63,582 um2 against the locked 63,781 to
-  63,782 um2. The top's floorplan sizes the band above the survivor macros
-  from the tile's latest cell area, which the new tile brought down by
-  13.9 um2. It must take the outline frozen at RTL freeze instead.
-- check-sources (record 35): with the tiles 0.54 um lower, the top's M8 straps
-  cross the tile's M5 pins at other heights, so the tile's feed points no
-  longer match `signoff/vd_tile.toml`. The locked outline restores them.
-- All three need one more run of the top from its floorplan, about 3 h 50 min to
-  GDS. Release 1.0 waits for it: no release run was made.
-- `make signoff` from an empty build folder: 4 h 13 min to the top's GDS and
-  297 min in all with both sign-off runs and the own checks (record 35). The
-  views were built afterwards.
-- Views read-back on record 35: one finding, `vd_top.lef: no obstruction
-  over the block on M1 M2 M3`. The top's abstract leaves part of M1 to M3
-  open near an edge; on record 31 it passed. Not yet traced.
+- Thin margins on record 39: the top's setup at SS is +8.8 ps (an input path
+  from smp_first), its hold at FF +8.0 ps, its VSS drop 1.88% of 2.0%, the
+  tile's setup +1.5 ps, and ld_data[38]'s data slew 319.4 ps of 320 ps. SRAM
+  paths are estimates, since their timing views are typical only.
+- The swap stage (flow/vd_top/swap.tcl) mends two faults of the earlier
+  stages on the routed database: a weak driver on two long nets after the
+  closure's full route, and the west column's trunk leaf, whose routed delay
+  the clock stage did not see when it set the tiles' delay lines. Both belong
+  in the stages before routing.
 - The top's flow and sign-off read the flow's tile Liberty, which the hand-off
-  view method shows 19 to 46 ps optimistic on hold at the tile's ports. The
-  views' read-back times the top on the hand-off tile views as the stand-in
-  (on record 31: 9.3 ps hold at the tile pins at FF, against 20.8 ps).
-- Thin margins: the tile's setup at SS is +1.5 ps; the flat clk_core skew at
-  SS is 95.6 ps of 100. SRAM paths are estimates, since their timing views are
-  typical only.
+  view method shows up to 46 ps optimistic on hold at the tile's ports. The
+  views' read-back times the top on the hand-off tile views as the stand-in.
 - The closure stage routes every net again after its edits, since an
-  incremental route left markers that were not traced.
+  incremental route left markers at untouched clock nets that were not
+  traced.
 - The top's hold buffers, many of them on scan hops between clock branches,
-  are an area and power recovery job; they were not counted on record 35.
+  are an area and power recovery job; they were not counted on record 39.
 - Mutant survivors that no port-level test reaches: the FIFO's write clock
   edge and one engine's issue flag (`runs/bench_mutants.rst`).
 
 ## Release 1.0
 
-Not released. The clean rebuild of record 35 leaves the top's clock-pin
-slew and die-area goal open (section Status), so no release commit was tagged
-and `signoff run --release` was not run.
+Release 1.0 is the commit tagged v1.0. Its RTL, constraints and flow equal
+those of de3399f, on which the build below ran, and it adds that run's
+records (`runs/signoff.csv` as the sign-off runs recorded it) and the
+documents.
+
+- Build. A fresh clone of 681fc2a, with `build/` an empty link to a cache
+  folder and THREADS = 8, ran `make signoff` from 12:26 to 16:53 (records 36
+  and 37): both levels from RTL to GDS in 4 h 1 min, then both sign-off runs.
+  The tile said SIGNOFF PASS; the top failed electrical on four pins over the
+  320 ps slew limit. In the same clone and build folder, the new swap stage
+  (930b7d7, then de3399f) ran with the final stage and the GDS, and the
+  sign-off runs, own checks and views ran again (records 38 and 39). No
+  stage before the swap stage ran again. The last pass took 24 min.
+- Verdicts. `signoff run` gives SIGNOFF PASS at both levels (tile 27 checks
+  on record 36, top 29 on record 39). With `--release`, the tile gives
+  SIGNOFF PASS with 28 checks (run on the checkout of 725f454; no input of the
+  tile changed after it) and the top SIGNOFF PASS with 30 checks (on the checkout of de3399f, 1,975 s).
+- Own checks, all pass on record 39: check-vd_tile and check-vd_top (pin
+  orders), check-timing (loops +161.7 ps setup at SS and +69.8 ps hold at FF;
+  stall +279.8 ps and +155.0 ps), check-skew, check-slvt, check-utilization,
+  check-passthru, check-xprop, check-scan (38 and 4 chains) and
+  check-sources. `make views` wrote every view and its read-back passed.
+- Stall check. The bench compares every output word with the model's
+  unstalled output. The runs `test=stalls +stalls +bubbles +seed=1`,
+  `test=lengths +stalls +bubbles +seed=5` and
+  `test=stallload +stalls +dense +seed=4` stall at random, and `test=ties`
+  ends with 18 stall-onset sectors. Sign-off's bench runs them on the RTL, and
+  its gatesim on the synthesized and the final netlists of both levels, each
+  from four initial states (24 of 24 items pass at each level).
+- Open items: section Status.
 
 ## Tools
 
