@@ -223,8 +223,8 @@ tile clk_core  1,250 ps  10 ns  148.6 / 109.5 / 87.5   10.6 / 8.5 / 8.3         
 
 Sign-off takes the mean at the port register nearest to it and counts a max
 budget from that register's late arrival and a min budget from its early one.
-In the standalone SDC of record 31 at SS these are 544.8 and 466.5 ps for
-clk_core and 165.4 and 138.0 ps for clk_ring.
+In the standalone SDC of record 39 at SS these are 543.0 and 467.0 ps for
+clk_core and 162.6 and 135.1 ps for clk_ring.
 
 The SoC must deliver the edge to its own interface registers at the mean
 arrival of the corner. Any skew that it adds between its registers and that
@@ -328,8 +328,8 @@ last word after the smp_last edge      278 to 281 cycles   300       bench, Schl
                                                                      section Traceback
 output under random stalls and gaps    equal to the model  bit for   bench ``test=stalls``, 3eb05cb
                                                            bit
-stall_q to the 93 gate enables of      +167.5 ps setup SS  0         check-timing, record 35
-each tile, 37 top gates and the 14     +132.3 ps hold FF
+stall_q to the 93 gate enables of      +279.8 ps setup SS  0         check-timing, record 39
+each tile, 37 top gates and the 14     +155.0 ps hold FF
 macro enables, flat
 =====================================  ==================  ========  ==================================
 
