@@ -170,6 +170,17 @@ proc report_timing_summary {file} {
   report_checks -path_delay min -group_path_count 5 -digits 1 > [file rootname $file].hold.rpt
 }
 
+# Hold slack of every endpoint within limit ps of failing, at the corner of its worst
+# path, for comparing the slacks of one endpoint across stages.
+proc write_hold_slacks {file limit} {
+  set handle [open $file w]
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                 -slack_max $limit] {
+    puts $handle [format "%s %.2f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+  }
+  close $handle
+}
+
 # The picture shows cells and the wires of M1 to M5. The supply straps on M8 and M9
 # and the top's crossings on M6 and M7 would cover everything else.
 proc save_layout_image {file} {

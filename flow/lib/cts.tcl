@@ -25,7 +25,10 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
+if {![info exists cts_hold_margin]} {
+  set cts_hold_margin 10
+}
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -34,6 +37,7 @@ check_supplies
 
 # REPORTS
 report_timing_summary $reports/4_cts.timing.rpt
+write_hold_slacks $reports/4_cts.hold_slacks.txt 60
 report_clock_skew > $reports/4_cts.skew.rpt
 report_cells $reports/4_cts.cells.rpt
 write_db $build/4_cts.odb

@@ -145,25 +145,40 @@ proc scan_partition {flops parts} {
 }
 
 # NEAREST NEIGHBOR WALK
+# Once the clock branches are known (::scan_branches, flop name to branch), the walk
+# stays on its flop's branch while that branch has flops left in the part, so that a
+# chain crosses between branches as seldom as its part allows. Branches clocked ahead
+# of the rest (::scan_early_branches) come last, since a hop out of one into a later
+# branch would need the difference as hold delay.
 proc scan_walk {flops start} {
   set left [dict create]
   foreach flop $flops {
-    dict set left [lindex $flop 0] [lrange $flop 1 2]
+    set branch ""
+    if {[info exists ::scan_branches] && [dict exists $::scan_branches [lindex $flop 0]]} {
+      set branch [dict get $::scan_branches [lindex $flop 0]]
+    }
+    set early [expr {[info exists ::scan_early_branches] && $branch in $::scan_early_branches}]
+    dict set left [lindex $flop 0] [list {*}[lrange $flop 1 2] $branch $early]
   }
   set order {}
   lassign $start x y
+  set current ""
   while {[dict size $left]} {
     set best_name ""
     set best_distance -1
     dict for {name point} $left {
-      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      lassign $point flop_x flop_y branch early
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$branch ne $current} {
+        set distance [expr {$distance + ($current ne "") * (1 << 40) + $early * (1 << 44)}]
+      }
       if {$best_distance < 0 || $distance < $best_distance} {
         set best_name $name
         set best_distance $distance
       }
     }
     lappend order $best_name
-    lassign [dict get $left $best_name] x y
+    lassign [dict get $left $best_name] x y current
     dict unset left $best_name
   }
   return $order
@@ -292,7 +307,8 @@ proc scan_excluded {name} {
 # from its scan_in pin. Unplaced flops are chained in name order. A synchronizer stage
 # (::scan_not_last) never ends a chain, where it would drive an output port. Chains
 # that the RTL routes through a hardened block are written to the chain file as such.
-# Stitching again replaces the earlier chains.
+# Stitching again replaces the earlier chains. Once repair has buffered the enable
+# (::scan_enable_buffered), the SE pins keep their nets.
 proc scan_stitch {chains {scan_enable scan_en}} {
   set block [ord::get_db_block]
   set enable_net [[$block findBTerm $scan_enable] getNet]
@@ -314,7 +330,7 @@ proc scan_stitch {chains {scan_enable scan_en}} {
     }
     lassign $source clock inverted
     set edge_name [expr {($edge eq "L") != $inverted ? "fall" : "rise"}]
-    if {[[$inst findITerm SE] getNet] ne $enable_net} {
+    if {[[$inst findITerm SE] getNet] ne $enable_net && ![info exists ::scan_enable_buffered]} {
       [$inst findITerm SE] connect $enable_net
     }
     lassign [scan_center [$inst getBBox]] x y

@@ -41,6 +41,10 @@ proc bin_of {iterm} {
   lassign [iterm_xy $iterm] x y
   return "[expr {$x / $::bin_width}]_[expr {$y / $::bin_height}]"
 }
+proc register_bin {iterm} {
+  set prefix [expr {[dict exists $::port_registers [[$iterm getInst] getName]] ? "port_" : ""}]
+  return $prefix[bin_of $iterm]
+}
 proc nearest_to_centre {pins} {
   set sum_x 0
   set sum_y 0
@@ -63,10 +67,98 @@ proc nearest_to_centre {pins} {
   return $spot
 }
 
+# PORT REGISTERS
+# Every data input counts from the mean clk_core arrival with a minimum delay of 0.
+# At FF the input launches at the early arrival of the mean register and the register
+# captures at its own late arrival, so the 5% derates on about 340 ps of clock path
+# cost 34 ps beside the 10 ps hold uncertainty and the repair margin. That took about
+# seven hold buffers a bit on the pass-through bus in record 39. A register whose D pin
+# sees an input port with less than port_hold_room of hold slack, with the clock still
+# ideal, and has more than port_setup_room of setup slack on every path, gets bins of
+# its own, which the balance below clocks port_clock_advance ahead of the rest at SS.
+# Sign-off allows registers on port paths 5% of the period (62.5 ps) from the mean, and
+# the 100 ps of skew across the hierarchy leaves no more.
+set port_hold_room 40.0
+set port_setup_room 200.0
+set port_clock_advance 55.0
+# The path ends are read in full first, since a later slack query frees them.
+set port_ends {}
+foreach end [sta::find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner ff \
+               -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_ends [list [get_property $end endpoint] [get_property $end slack]]
+}
+# A register that drives a macro or tile pin stays with the rest: its early launch
+# would move the hold buffers to that pin. The sample FIFO's write data took 448 at
+# the register file's inputs when it was clocked ahead.
+proc drives_block {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        return 1
+      }
+      if {[$master isSequential]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+# Nor may its own launches need the advance as hold delay: the least hold slack of
+# the functional paths that it starts, with the clock ideal, must exceed
+# port_launch_room, which holds the advance at FF (about 37 ps), the derates on the
+# clock paths that a port branch shares with no other (about 30 ps) and the repair
+# margin. Scan hops are left out, since the chains are stitched again below with
+# these branches last.
+proc launch_hold_slack {inst} {
+  set clock_pin [get_pins [pin_name [$inst findITerm CLK]]]
+  set slack inf
+  foreach end [sta::find_timing_paths -from $clock_pin -path_delay min -corner ff \
+                 -group_path_count 20 -endpoint_path_count 1] {
+    set endpoint [get_property $end endpoint]
+    if {![get_property $endpoint is_port] && [get_property $endpoint lib_pin_name] eq "SI"} continue
+    set slack [expr {min($slack, [get_property $end slack])}]
+  }
+  return $slack
+}
+set port_launch_room 80.0
+set port_registers [dict create]
+foreach port_end $port_ends {
+  lassign $port_end pin slack
+  if {[get_property $pin lib_pin_name] ne "D" || $slack > $port_hold_room} continue
+  if {[get_property $pin slack_max] < $port_setup_room} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[drives_block $inst] || [launch_hold_slack $inst] < $port_launch_room} continue
+  dict set port_registers [$inst getName] 1
+}
+set stems [dict create]
+foreach name [dict keys $port_registers] {
+  regsub -all {\\\[[0-9]+\\\]} $name {[*]} stem
+  dict incr stems $stem
+}
+dict for {stem count} $stems {
+  puts "clock: port registers $stem ($count)"
+}
+puts "clock: [dict size $port_registers] port registers clocked $port_clock_advance ps ahead"
+
 # SINKS
 # Flops of clk_core are gathered by location into bins, each with a buffer of its
 # own. The bins, the clock gates, the tiles and the SRAMs are the branches that our
-# trunk feeds.
+# trunk feeds. Port registers have bins of their own.
 set bin_width [ord::microns_to_dbu 60.0]
 set bin_height [ord::microns_to_dbu 56.0]
 set memory_pins {}
@@ -83,7 +175,7 @@ foreach iterm [$clock_net getITerms] {
   } elseif {[$master isBlock]} {
     lappend tile_pins $iterm
   } else {
-    dict lappend bins [bin_of $iterm] $iterm
+    dict lappend bins [register_bin $iterm] $iterm
   }
 }
 
@@ -127,6 +219,7 @@ puts "clock: $lone_count lone registers"
 # and keeps a clone of its own otherwise. In record 35 one middle-channel register
 # joined the survivor write gate's largest bin, 130 um away in the south band, and the
 # tree builder left seven leaf buffers in the channel (154 ps of slew at TT, limit 60).
+# A gate's port registers form bins of their own, which join only each other.
 set merge_distance $bin_width
 proc centroid {pins} {
   set sum_x 0
@@ -145,7 +238,7 @@ foreach iterm $gate_pins {
   set groups [dict create]
   foreach load [$gated getITerms] {
     if {[$load isInputSignal] && [is_register [[$load getInst] getMaster]]} {
-      dict lappend groups [bin_of $load] $load
+      dict lappend groups [register_bin $load] $load
     }
   }
   set largest ""
@@ -165,6 +258,7 @@ foreach iterm $gate_pins {
     lassign [centroid [dict get $groups $key]] x y
     set nearest inf
     dict for {anchor spot} $anchors {
+      if {[string match port_* $anchor] != [string match port_* $key]} continue
       lassign $spot anchor_x anchor_y
       set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
       if {$distance < $nearest} {
@@ -219,6 +313,45 @@ foreach key [lsort [dict keys $bins]] {
   }
   lappend bin_buffers $buffer
 }
+
+# SCAN CHAINS BY BRANCH
+# The chains are stitched again, now that each flop's branch is known, so that a
+# chain stays on a branch while it can. In record 39 the chains of the placement
+# stage crossed between branches at most hops, and 2,467 hold buffers stood at SI pins.
+set scan_branches [dict create]
+set early [dict create]
+foreach inst [$db_block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set net [[[$inst findITerm CLK] getNet] getName]
+  dict set scan_branches [$inst getName] $net
+  if {![dict exists $early $net] || [dict get $early $net]} {
+    dict set early $net [dict exists $port_registers [$inst getName]]
+  }
+}
+set scan_early_branches [dict keys [dict filter $early value 1]]
+set scan_enable_buffered 1
+scan_stitch $scan_chains
+
+# Buffers that placement's repair put on the old scan hops are left without loads.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    set output [output_iterm $inst]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "clock: $removed buffers without loads removed after the new stitch"
 
 # TREES BELOW THE BRANCHES
 # One call builds the bins' trees, one below each clock gate, and clk_ring. A Tcl
@@ -287,28 +420,36 @@ lassign [tile_insertion] tile_min tile_max
 # root is the pin that the branch's delay line drives.
 set branches {}
 foreach buffer $bin_buffers {
+  set advance [expr {[string match clock_bin_port_* [$buffer getName]] ? $port_clock_advance : 0.0}]
   lappend branches [dict create name [$buffer getName] root [$buffer findITerm A] \
-    registers [registers_below [[$buffer findITerm Y] getNet]] early 0.0 late 0.0]
+    registers [registers_below [[$buffer findITerm Y] getNet]] early 0.0 late 0.0 advance $advance]
 }
 foreach iterm $gate_pins {
+  set registers [registers_below [[output_iterm [$iterm getInst]] getNet]]
+  set advance $port_clock_advance
+  foreach pin $registers {
+    if {![dict exists $port_registers [file dirname $pin]]} {
+      set advance 0.0
+    }
+  }
   lappend branches [dict create name [[$iterm getInst] getName] root $iterm \
-    registers [registers_below [[output_iterm [$iterm getInst]] getNet]] early 0.0 late 0.0]
+    registers $registers early 0.0 late 0.0 advance $advance]
 }
 foreach iterm $tile_pins {
   lappend branches [dict create name [[$iterm getInst] getName] root $iterm \
-    registers {} early $tile_min late $tile_max]
+    registers {} early $tile_min late $tile_max advance 0.0]
 }
 # An SRAM samples its inputs with 50 ps of hold at every corner, so its clock comes
 # 60 ps before the registers' edge. Its inputs then need no hold buffers, and its read
 # data (218 ps after the clock) gains the same time.
 foreach iterm $memory_pins {
-  lappend branches [dict create name [pin_name $iterm] root $iterm registers {} early 60.0 late 60.0]
+  lappend branches [dict create name [pin_name $iterm] root $iterm registers {} early 60.0 late 60.0 advance 0.0]
 }
 
 # TRUNK
 # A buffered H-tree along the middle channel, from a root buffer at the clock pin to
-# four leaves, one over each column of tiles. Every branch hangs on the leaf of its
-# column through a tap buffer of its own, so that a change below the tap leaves the
+# the leaves over each column of tiles. Every branch hangs on a leaf of its column
+# through a tap buffer of its own, so that a change below the tap leaves the
 # other branches' arrivals as they were.
 set south_top 0
 set north_bottom inf
@@ -330,11 +471,13 @@ set centre_x [expr {([lindex $columns 0] + [lindex $columns 3]) / 2}]
 set west_x [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
 set east_x [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
 
+set trunk_points {}
 proc trunk_buffer {name master x y input} {
   set inst [new_cell $master clock_trunk_$name $x $y]
   set net [new_net clock_trunk_${name}_output]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
+  lappend ::trunk_points [list $x $y $net]
   return $net
 }
 foreach iterm [$clock_net getITerms] {
@@ -358,9 +501,17 @@ set west_repeater [trunk_buffer west_repeater BUFx16f_ASAP7_75t_L [expr {($centr
 set east_repeater [trunk_buffer east_repeater BUFx16f_ASAP7_75t_L [expr {($centre_x + $east_x) / 2}] $trunk_y $centre]
 set west [trunk_buffer west BUFx16f_ASAP7_75t_L $west_x $trunk_y $west_repeater]
 set east [trunk_buffer east BUFx16f_ASAP7_75t_L $east_x $trunk_y $east_repeater]
+# Each column has a leaf for the branches north of the trunk and one for those south
+# of it. In record 38 the west column's single leaf carried 45.7 fF on its routed
+# wires and took 90.9 ps at SS, against 38.8 ps for the next leaf with 11.4 fF, and
+# the placement estimate on which the delay lines were set had not seen it.
 set leaves {}
+set leaf_names {}
 foreach column $columns side [list $west $west $east $east] index {0 1 2 3} {
-  lappend leaves [list $column [trunk_buffer leaf_$index BUFx12f_ASAP7_75t_L $column $trunk_y $side]]
+  foreach half {north south} {
+    lappend leaves [list $column $half [trunk_buffer leaf_${index}_$half BUFx12f_ASAP7_75t_L $column $trunk_y $side]]
+    lappend leaf_names leaf_${index}_$half
+  }
 }
 
 # DELAY LINES
@@ -395,22 +546,39 @@ proc set_delay_line {branch stages} {
 }
 
 # TAPS
+# A port branch, clocked ahead of the rest, taps the trunk buffer nearest its root,
+# since the leaves arrive too late for its advance.
 set tapped {}
 foreach branch $branches {
   set root [dict get $branch root]
   lassign [iterm_xy $root] x y
   set best inf
-  foreach leaf $leaves {
-    lassign $leaf column net
-    if {abs($x - $column) < $best} {
-      set best [expr {abs($x - $column)}]
-      set leaf_net $net
-      set leaf_x $column
+  set leaf_y $trunk_y
+  if {[dict get $branch advance] > 0} {
+    foreach point $trunk_points {
+      lassign $point point_x point_y net
+      set distance [expr {abs($x - $point_x) + abs($y - $point_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set leaf_net $net
+        set leaf_x $point_x
+        set leaf_y $point_y
+      }
+    }
+  } else {
+    set root_half [expr {$y >= $trunk_y ? "north" : "south"}]
+    foreach leaf $leaves {
+      lassign $leaf column half net
+      if {$half eq $root_half && abs($x - $column) < $best} {
+        set best [expr {abs($x - $column)}]
+        set leaf_net $net
+        set leaf_x $column
+      }
     }
   }
   set name [dict get $branch name]
   regsub -all {[^A-Za-z0-9]+} $name _ name
-  set tap [new_cell BUFx6f_ASAP7_75t_L clock_tap_$name $leaf_x $trunk_y]
+  set tap [new_cell BUFx6f_ASAP7_75t_L clock_tap_$name $leaf_x $leaf_y]
   set net [new_net clock_tap_${name}_output]
   [$tap findITerm A] connect $leaf_net
   [$tap findITerm Y] connect $net
@@ -450,7 +618,7 @@ proc report_branches {branches target} {
     set all_late [expr {max($all_late, $late)}]
     puts [format "clock branch %-48s %4d registers %2d stages %6.1f to %6.1f ps, middle %+6.1f" \
       [dict get $branch label] [llength [dict get $branch registers]] [dict get $branch stages] \
-      $early $late [expr {($early + $late) / 2 - $target}]]
+      $early $late [expr {($early + $late) / 2 - $target + [dict get $branch advance]}]]
   }
   puts [format "clock: all registers and tiles %.1f to %.1f ps (%.1f ps)" $all_early $all_late [expr {$all_late - $all_early}]]
 }
@@ -460,8 +628,9 @@ proc update_clock_timing {} {
 }
 
 # BALANCE
-# The latest middle of any branch's window sets the target. Every branch gets the
-# delay stages that bring the middle of its window there, measured again after each pass.
+# The latest middle of any branch's window, port branches counted with their advance,
+# sets the target. Every branch gets the delay stages that bring the middle of its
+# window there, less its advance, measured again after each pass.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
@@ -471,17 +640,18 @@ set middles {}
 foreach branch $branches {
   lassign [branch_window $branch] early late
   lappend middles [expr {($early + $late) / 2}]
-  set target [expr {max($target, ($early + $late) / 2)}]
+  set target [expr {max($target, ($early + $late) / 2 + [dict get $branch advance])}]
 }
 report_branches $branches $target
-foreach name [concat $trunk_names {centre west_repeater east_repeater west east leaf_0 leaf_1 leaf_2 leaf_3}] {
+foreach name [concat $trunk_names {centre west_repeater east_repeater west east} $leaf_names] {
   puts [format "clock trunk %-8s %6.1f ps" $name [get_property [get_pins clock_trunk_$name/Y] arrival_max_rise]]
 }
 set stage_delay 17.0
 foreach pass {1 2 3 4} {
   set updated {}
   foreach branch $branches middle $middles {
-    set stages [expr {max(1, [dict get $branch stages] + round(($target - $middle) / $stage_delay))}]
+    set goal [expr {$target - [dict get $branch advance]}]
+    set stages [expr {max(1, [dict get $branch stages] + round(($goal - $middle) / $stage_delay))}]
     lappend updated [set_delay_line $branch $stages]
   }
   set branches $updated
