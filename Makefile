@@ -332,6 +332,19 @@ check-scan:
 	  --work $(CHECK_WORK)/scan/vd_top --threads $(CHECK_THREADS) $(SCAN_ARGS) || status=1; \
 	exit $$status
 
+# Hold buffers of a top database by the path that each serves, at FF. It is no
+# sign-off target. HOLD_ARGS=--break shows it failing.
+HOLD_ODB ?= build/vd_top/final.odb
+HOLD_NAME = $(basename $(notdir $(HOLD_ODB)))
+
+.PHONY: hold-buffers
+hold-buffers: $(KIT_STAMP)
+	mkdir -p $(CHECK_WORK)/hold_buffers
+	BLOCK=vd_top THREADS=$(CHECK_THREADS) HOLD_ODB=$(HOLD_ODB) HOLD_ARGS="$(HOLD_ARGS)" \
+	  HOLD_REPORT=$(CHECK_WORK)/hold_buffers/$(HOLD_NAME).rpt \
+	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/hold_buffers.tcl \
+	  | tee $(CHECK_WORK)/hold_buffers/$(HOLD_NAME).log | grep -v '^\[INFO'
+
 # SIGN-OFF
 # Both levels to GDS, the signoff command on each, then every own check. A failing step
 # does not stop the later ones, and the target fails if any failed. Every step is a

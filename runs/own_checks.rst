@@ -58,6 +58,55 @@ variation. It fails if a loaded net is left without parasitics.
   the script read one afterwards. The script keeps only slacks and pins between
   reports.
 
+Hold buffers of the top
+-----------------------
+
+``make hold-buffers HOLD_ODB=build/vd_top/final.odb`` counts the top's hold
+buffers (the instances named hold*, as repair_timing names them) by the path
+that each one serves. It is not one of the sign-off checks, and ``make signoff``
+does not run it. scripts/hold_buffers.tcl times the database at FF as the
+flow's stages do: the functional SDC with scan_en free and the clock tree built,
+propagated clocks, and the SPEF beside the database where there is one
+(5_route.spef, final.spef), or else placement estimates. The table and one line
+per buffer go to ``build/checks/hold_buffers/NAME.rpt``.
+
+- A buffer's output is followed through buffers and inverters, other hold
+  buffers among them, to the pins and output ports that it feeds. Each such pin
+  is timed once, for the worst hold path to it, or through it where the pin lies
+  inside logic. The worst of these paths is the buffer's path.
+- A register's clock branch is the first bin buffer (clock_bin_*) or clock
+  gate, clone or not, met on the way from its clock pin back to the port. The
+  registers of clk_ring, which has no bins, share one branch.
+- The reset synchronizer registers are those with an asynchronous set or clear,
+  and the registers whose D pin these reach through buffers and inverters alone.
+- A scan hop uses the kit's SI pin, and a clock gate is an ICG cell.
+
+The first rule that matches the buffer's path decides its class.
+
+==========================================  ==========================================
+Class                                       Start and end of the worst hold path
+==========================================  ==========================================
+tile port to tile port                      a vd_tile pin to a vd_tile pin
+top into tile port                          any start to a vd_tile pin
+tile port into top                          a vd_tile pin to any end
+into SRAM pin                               any start to a fakeram or fakeregfile pin
+SRAM output into top                        such a macro to any end
+to output port                              any start to an output port
+reset synchronizer or asynchronous pin      a reset synchronizer register to any end,
+                                            or any start to an asynchronous pin
+input sbw_in_*, input smp_*, other input    that input port to a top register
+scan hop, one clock branch                  a register to an SI pin on its own branch
+scan hop, across clock branches             a register to an SI pin on another branch
+register to register (D)                    a register to a D pin
+register to clock gate enable               a register to an ICG pin
+==========================================  ==========================================
+
+The script fails on a missing database, Liberty or LEF, and on any buffer whose
+output reaches no pin, whose pins have no hold path, or whose path matches no
+rule. A database without hold buffers passes, and the script says so.
+``HOLD_ARGS=--break`` disconnects the first hold buffer's output before timing,
+which must fail.
+
 First run, before the final layouts
 -----------------------------------
 
