@@ -180,36 +180,14 @@ build/vd_top/5_route.sha: build/vd_top/4_cts.odb FORCE
 build/vd_top/5_route.odb: build/vd_top/5_route.sha
 	BLOCK=vd_top $(OPENROAD) -log build/vd_top/5_route.log flow/lib/route.tcl
 
-# CLOSURE OF THE TOP
-# Hold repair on the ECO stage's extracted wires, then every signal net routed again.
-TOP_CLOSURE_INPUTS := $(LIB_SCRIPTS) flow/lib/extract.tcl flow/vd_top/closure.tcl flow/vd_top/setup.tcl constraints/vd_top.func.sdc build/vd_top/5_eco.odb $(vd_top_VIEWS)
-
-build/vd_top/5_closure.sha: build/vd_top/5_eco.odb FORCE
-	$(call stamp,$(TOP_CLOSURE_INPUTS))
-
-build/vd_top/5_closure.odb: build/vd_top/5_closure.sha
-	BLOCK=vd_top STAGE=5_eco $(OPENROAD) -log build/vd_top/5_closure_extract.log flow/lib/extract.tcl
-	BLOCK=vd_top $(OPENROAD) -log build/vd_top/5_closure.log flow/vd_top/closure.tcl
-
-# FLAVOUR SWAPS ON THE ROUTED TOP
-# Drivers of long nets over the slew limit, and the clock paths of late tiles, move to SLVT.
-TOP_SWAP_INPUTS := $(LIB_SCRIPTS) flow/lib/extract.tcl flow/vd_top/swap.tcl flow/vd_top/setup.tcl constraints/vd_top.func.sdc build/vd_top/5_closure.odb $(vd_top_VIEWS)
-
-build/vd_top/5_swap.sha: build/vd_top/5_closure.odb FORCE
-	$(call stamp,$(TOP_SWAP_INPUTS))
-
-build/vd_top/5_swap.odb: build/vd_top/5_swap.sha
-	BLOCK=vd_top STAGE=5_closure $(OPENROAD) -log build/vd_top/5_swap_extract.log flow/lib/extract.tcl
-	BLOCK=vd_top $(OPENROAD) -log build/vd_top/5_swap.log flow/vd_top/swap.tcl
-
 # FINAL TOP
-TOP_FINAL_INPUTS := $(LIB_SCRIPTS) flow/lib/finish.tcl flow/lib/image.tcl flow/vd_top/setup.tcl constraints/vd_top.func.sdc build/vd_top/5_swap.odb $(vd_top_VIEWS)
+TOP_FINAL_INPUTS := $(LIB_SCRIPTS) flow/lib/finish.tcl flow/lib/image.tcl flow/vd_top/setup.tcl constraints/vd_top.func.sdc build/vd_top/5_eco.odb $(vd_top_VIEWS)
 
-build/vd_top/final.sha: build/vd_top/5_swap.odb FORCE
+build/vd_top/final.sha: build/vd_top/5_eco.odb FORCE
 	$(call stamp,$(TOP_FINAL_INPUTS))
 
 build/vd_top/final.odb: build/vd_top/final.sha
-	BLOCK=vd_top STAGE=5_swap $(OPENROAD) -log build/vd_top/6_final.log flow/lib/finish.tcl
+	BLOCK=vd_top STAGE=5_eco $(OPENROAD) -log build/vd_top/6_final.log flow/lib/finish.tcl
 	BLOCK=vd_top STAGE=final $(IMAGE) -log build/vd_top/6_final.image.log flow/lib/image.tcl
 
 build/vd_top/final.def build/vd_top/final.v build/vd_top/final.spef: build/vd_top/final.odb ;

@@ -13,6 +13,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/5_route.spef
 }
 report_timing_summary $reports/5_eco.before.timing.rpt
+write_hold_slacks $reports/5_eco.before.hold_slacks.txt 60
 
 # CHANGES
 source flow/$block/eco.tcl

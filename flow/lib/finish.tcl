@@ -46,5 +46,6 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/final.spef
 }
 report_timing_summary $reports/6_final.timing.rpt
+write_hold_slacks $reports/6_final.hold_slacks.txt 60
 report_clock_skew > $reports/6_final.skew.rpt
 report_cells $reports/6_final.cells.rpt

@@ -31,6 +31,7 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_route.congestion_repair.rpt
 estimate_parasitics -global_routing
 report_timing_summary $reports/5_route.global.timing.rpt
+write_hold_slacks $reports/5_route.global.hold_slacks.txt 60
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 10

@@ -1,9 +1,3 @@
-# HOLD AND SETUP ON THE ROUTED TOP
-# The clock tree's delay lines were set on placement parasitics. On the routed wires
-# some bins drift apart by up to 30 ps, and shift hops between them miss hold.
-# Hold repair may cost setup on the scan outputs' paths, which the setup round after
-# it buys back.
-set eco_hold_margin 5
 set db_block [ord::get_db_block]
 routing_layers
 # The repairs keep to the cells that every other stage may use. Without the list,
@@ -12,16 +6,36 @@ routing_layers
 apply_dont_use
 global_route -start_incremental
 
+proc cell_state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+proc net_state {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
 set before_cells [dict create]
 foreach inst [$db_block getInsts] {
-  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before_cells [$inst getName] [cell_state $inst]
+}
+set before_nets [dict create]
+foreach net [$db_block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_state $net]
+  }
 }
 
-# The route stage repaired slew on the global route's estimate, and the extracted
-# wires read some long pass-through nets over the limit.
+# SLEW, HOLD AND SETUP ON THE ROUTED WIRES
+# The route stage repaired on the global route's estimate. Slew keeps 20% of the
+# limit, since extraction read a net of 68 loads 11% slower than the estimate, and
+# sign-off's data slew target for the top is 300 ps of the kit's 320. Hold keeps
+# eco_hold_margin beyond the SDC's 10 ps, which covers what the incremental route
+# below moves.
+set eco_hold_margin 10
 repair_design -slew_margin 20 -cap_margin 20
+report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin 0 -repair_tns 100
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells
@@ -30,48 +44,71 @@ set locked {}
 foreach inst [$db_block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name] &&
-      [dict get $before_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      [dict get $before_cells $name] eq [cell_state $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-if {[catch detailed_placement error]} {
-  puts "eco: legalization around locked cells failed ($error), every cell may move"
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set locked {}
-  detailed_placement
-}
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# DETAILED ROUTE
-# An incremental route on this database stopped with DRT-1231 at the D pin of an
-# untouched pass-through flop in every trial, and running pin access again first
-# raised the markers from 285 to over 1,700. So once any cell is new, moved or
-# resized, every signal net loses its wires and is routed again on the new guides,
-# as in the route stage.
-set edited 0
-set present [dict create]
+# INCREMENTAL ROUTE
+# A net loses its wires if one of its cells is new, moved or resized, or if its pins
+# changed. Every other net keeps the route stage's wires.
+set edited [dict create]
 foreach inst [$db_block getInsts] {
   set name [$inst getName]
-  dict set present $name 1
-  if {![dict exists $before_cells $name] ||
-      [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    incr edited
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_state $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set edited [$net getName] $net
+    }
   }
 }
-foreach name [dict keys $before_cells] {
-  if {![dict exists $present $name]} {
-    incr edited
+foreach net [$db_block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_state $net]} {
+    dict set edited $name $net
   }
 }
-puts "eco: $edited cells added, removed, moved or resized"
-global_route -end_incremental
-if {$edited > 0} {
+puts "eco: [dict size $edited] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_eco.congestion.rpt
+dict for {name net} $edited {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+proc route_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+set markers 0
+if {[dict size $edited] && [catch {detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1} error]} {
+  puts "eco: the incremental route stopped: $error"
+  set markers -1
+}
+
+# FULL ROUTE
+# A stop or markers in the incremental route send every signal net back to the
+# router on its guides, as the route stage does.
+if {$markers == 0} {
+  set markers [route_markers $reports/5_eco.drc.rpt]
+}
+if {$markers != 0} {
+  puts "eco: $markers markers after the incremental route, every signal net is routed again"
+  if {[file exists $reports/5_eco.drc.rpt]} {
+    file rename -force $reports/5_eco.drc.rpt $reports/5_eco.incremental.drc.rpt
+  }
   foreach net [$db_block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
