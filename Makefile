@@ -46,7 +46,6 @@ SYNTH_INPUTS = flow/synth/synth.tcl $($(1)_FILES)
 FLOORPLAN_INPUTS = $(LIB_SCRIPTS) flow/lib/floorplan.tcl flow/lib/pins.tcl constraints/$(1).pins flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc build/$(1)/1_synth.v $($(1)_VIEWS)
 PLACE_INPUTS = $(LIB_SCRIPTS) flow/lib/place.tcl flow/lib/image.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc build/$(1)/2_floorplan.odb $($(1)_VIEWS)
 CTS_INPUTS = $(LIB_SCRIPTS) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc build/$(1)/3_place.odb $($(1)_VIEWS)
-ABSTRACT_INPUTS = $(LIB_SCRIPTS) flow/lib/abstract.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc build/$(1)/3_place.odb
 
 .PHONY: all tile top synth floorplan place cts route final ci check power-sources check-sources clean-tile clean-top FORCE
 all: tile
@@ -64,6 +63,29 @@ $(KIT_STAMP):
 	done
 	rm -f $(KIT_LIB)/*_250407.lib
 	touch $@
+
+# OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1, as in the
+# shift mode, and would leave the registers behind it out of the clocks' mean arrival.
+# The sessions that write timing views read the kit's sequential Liberty without the
+# ICG arcs' when conditions, as sign-off times them.
+VIEW_KIT_LIB := build/kit/views
+$(VIEW_KIT_LIB)/.done: $(KIT_STAMP)
+	mkdir -p $(@D)
+	for file in $(KIT_LIB)/*.lib; do \
+	  case $$file in \
+	    *_SEQ_*) sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $$file > $(@D)/$$(basename $$file) ;; \
+	    *) ln -sf $(CURDIR)/$$file $(@D)/ ;; \
+	  esac; \
+	done
+	touch $@
+
+# A session of flow/lib/views.tcl for level $(1), named $(2), with the settings $(3),
+# writing into folder $(4) with its log and work files in folder $(5).
+view_session = start=$$(date +%s); \
+  $(3) BLOCK=$(1) THREADS=1 KIT_LIB=$(VIEW_KIT_LIB) VIEW_FOLDER=$(4) VIEW_WORK=$(5) \
+  openroad -no_init -no_splash -exit -threads 1 flow/lib/views.tcl \
+  > $(5)/$(1).$(2).log 2>&1 || { tail -3 $(5)/$(1).$(2).log; exit 1; }; \
+  echo "views: $(1) $(2) in $$(( $$(date +%s) - start )) s"
 
 # SYNTHESIS
 build/%/1_synth.sha: FORCE
@@ -144,28 +166,24 @@ build/vd_tile/final.gds: build/vd_tile/final.def
 	  -r $(FLOW_HOME)/util/def2stream.py > build/vd_tile/6_gds.log 2>&1
 
 # VIEWS OF THE FINAL TILE
-# The top is floorplanned and timed against these, so they replace the placed tile's
-# estimates of the rule below.
-TILE_VIEW_INPUTS := $(LIB_SCRIPTS) flow/lib/abstract.tcl flow/vd_tile/setup.tcl constraints/vd_tile.func.sdc build/vd_tile/final.odb build/vd_tile/final.spef
+# The top is floorplanned, timed and signed off against these, and the hand-off views
+# copy them. Each corner's Liberty is written as the top's hand-off Liberty is (section
+# HAND-OFF VIEWS), from the standalone func SDC of that corner, which is kept beside it.
+TILE_VIEW_INPUTS := $(LIB_SCRIPTS) flow/lib/abstract.tcl flow/lib/views.tcl flow/lib/standalone_sdc.tcl flow/lib/timing_view.tcl flow/vd_tile/setup.tcl constraints/vd_tile.func.sdc build/vd_tile/final.odb build/vd_tile/final.spef
+TILE_VIEW_WORK := build/vd_tile/views
 
 build/vd_tile/abstract.sha: build/vd_tile/final.odb FORCE
 	$(call stamp,$(TILE_VIEW_INPUTS))
 
-build/vd_tile/abstract.done: build/vd_tile/abstract.sha
-	for corner in SS TT FF; do \
-	  BLOCK=vd_tile STAGE=final CORNER=$$corner $(OPENROAD) -log build/vd_tile/abstract_$$corner.log flow/lib/abstract.tcl; \
-	done
-	touch $@
+build/vd_tile/vd_tile.lef: build/vd_tile/abstract.sha
+	BLOCK=vd_tile $(OPENROAD) -log build/vd_tile/abstract.log flow/lib/abstract.tcl
 
-# ABSTRACT OF THE PLACED TILE
-# Until the tile is routed, the top is floorplanned and timed against these estimates.
-build/%/abstract.sha: build/%/3_place.odb FORCE
-	$(call stamp,$(call ABSTRACT_INPUTS,$*))
+build/vd_tile/vd_tile_%.lib build/vd_tile/vd_tile.func.%.sdc &: build/vd_tile/abstract.sha $(VIEW_KIT_LIB)/.done
+	mkdir -p $(TILE_VIEW_WORK)
+	$(call view_session,vd_tile,sdc.func.$*,VIEW=sdc MODE=func CORNER=$*,build/vd_tile,$(TILE_VIEW_WORK))
+	$(call view_session,vd_tile,liberty.$*,VIEW=liberty CORNER=$*,build/vd_tile,$(TILE_VIEW_WORK))
 
-build/%/abstract.done: build/%/abstract.sha
-	for corner in SS TT FF; do \
-	  BLOCK=$* STAGE=3_place CORNER=$$corner $(OPENROAD) -log build/$*/abstract_$$corner.log flow/lib/abstract.tcl; \
-	done
+build/vd_tile/abstract.done: build/vd_tile/vd_tile.lef build/vd_tile/vd_tile_SS.lib build/vd_tile/vd_tile_TT.lib build/vd_tile/vd_tile_FF.lib
 	touch $@
 
 vd_top_FLOORPLAN_DEPS := build/vd_tile/abstract.done
@@ -347,33 +365,16 @@ signoff:
 # sign-off's slacks, so sign-off runs first. The views take build/LEVEL/final.* as they
 # stand and remake no layout stage. Sessions run a thread each, VIEW_JOBS at a time.
 # One set of extraction rules serves all three corners, as in sign-off, so each level
-# has one SPEF. The Liberty of a corner is written from that corner's func SDC.
+# has one SPEF. The Liberty of a corner is written from that corner's func SDC. The
+# tile's Liberty and func SDC are the flow's own (section VIEWS OF THE FINAL TILE),
+# copied as they stand.
 VIEWS := build/views
 VIEW_WORK := $(VIEWS)/work
 VIEW_LEVELS := vd_tile vd_top
 VIEW_CORNERS := SS TT FF
 VIEW_JOBS := 4
-# A session of flow/lib/views.tcl for level $(1), named $(2), with the settings $(3).
-view_session = start=$$(date +%s); \
-  $(3) BLOCK=$(1) THREADS=1 KIT_LIB=$(VIEW_WORK)/kit openroad -no_init -no_splash -exit -threads 1 flow/lib/views.tcl \
-  > $(VIEW_WORK)/$(1).$(2).log 2>&1 || { tail -3 $(VIEW_WORK)/$(1).$(2).log; exit 1; }; \
-  echo "views: $(1) $(2) in $$(( $$(date +%s) - start )) s"
 view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .def .v .spef .pins .lef .lvs.v \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner)_min.lib .func.$(corner).sdc .shift.$(corner).sdc))
-
-# OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1, as in the
-# shift mode, and would leave the registers behind it out of the clocks' mean arrival.
-# The view sessions read the kit's sequential Liberty without the ICG arcs' when
-# conditions, as sign-off times them.
-$(VIEW_WORK)/kit/.done: $(KIT_STAMP)
-	mkdir -p $(@D)
-	for file in $(KIT_LIB)/*.lib; do \
-	  case $$file in \
-	    *_SEQ_*) sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $$file > $(@D)/$$(basename $$file) ;; \
-	    *) ln -sf $(CURDIR)/$$file $(@D)/ ;; \
-	  esac; \
-	done
-	touch $@
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib .func.$(corner).sdc .shift.$(corner).sdc))
 
 define level_views
 $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).def $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).spef:
@@ -386,15 +387,20 @@ $(VIEWS)/$(1)/$(1).pins: constraints/$(1).pins
 
 $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).lvs.v &: flow/lib/views.tcl
 	mkdir -p $$(@D) $(VIEW_WORK)
-	$$(call view_session,$(1),layout,VIEW=layout)
+	$$(call view_session,$(1),layout,VIEW=layout,$(VIEWS)/$(1),$(VIEW_WORK))
 
-$(VIEWS)/$(1)/$(1).%.sdc: $(VIEWS)/$(1)/$(1).spef $(VIEW_WORK)/kit/.done flow/lib/views.tcl flow/lib/standalone_sdc.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
-	$$(call view_session,$(1),sdc.$$*,VIEW=sdc MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)))
+$(VIEWS)/$(1)/$(1).%.sdc: $(VIEWS)/$(1)/$(1).spef $(VIEW_KIT_LIB)/.done flow/lib/views.tcl flow/lib/standalone_sdc.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	$$(call view_session,$(1),sdc.$$*,VIEW=sdc MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)),$(VIEWS)/$(1),$(VIEW_WORK))
 
-$(VIEWS)/$(1)/$(1)_%.lib $(VIEWS)/$(1)/$(1)_%_min.lib &: $(VIEWS)/$(1)/$(1).func.%.sdc $(VIEWS)/$(1)/$(1).spef flow/lib/views.tcl flow/lib/timing_view.tcl
-	$$(call view_session,$(1),liberty.$$*,VIEW=liberty CORNER=$$*)
+$(VIEWS)/$(1)/$(1)_%.lib: $(VIEWS)/$(1)/$(1).func.%.sdc $(VIEWS)/$(1)/$(1).spef flow/lib/views.tcl flow/lib/timing_view.tcl
+	$$(call view_session,$(1),liberty.$$*,VIEW=liberty CORNER=$$*,$(VIEWS)/$(1),$(VIEW_WORK))
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
+
+TILE_VIEW_COPIES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vd_tile/vd_tile_$(corner).lib $(VIEWS)/vd_tile/vd_tile.func.$(corner).sdc)
+$(TILE_VIEW_COPIES): $(VIEWS)/vd_tile/%:
+	mkdir -p $(@D)
+	cp build/vd_tile/$* $@
 
 .PHONY: views
 views:
@@ -402,5 +408,5 @@ views:
 	start=$$(date +%s); \
 	$(MAKE) -j$(VIEW_JOBS) $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level))); \
 	echo "views: written in $$(( $$(date +%s) - start )) s"
-	KIT_LIB=$(VIEW_WORK)/kit $(PYTHON) scripts/check_views.py --views $(VIEWS) --signoff $(SIGNOFF_OUT) \
+	KIT_LIB=$(VIEW_KIT_LIB) $(PYTHON) scripts/check_views.py --views $(VIEWS) --signoff $(SIGNOFF_OUT) \
 	  --work $(CHECK_WORK)/views --threads $(VIEW_JOBS)

@@ -37,7 +37,13 @@ LEF abstract        outline, pins, supply pins and blockages of every layer the
 Liberty             one file each at SS, TT and FF, each written in a session
                     with that corner alone loaded. With several corners loaded
                     every view takes the slow clock-to-output. The clock
-                    port's driving cell is left out, and the scan arcs are kept
+                    port's driving cell is left out, and the scan arcs are kept.
+                    Each clocked output has two timing groups, the latest
+                    arrival in mode arrival "latest" and the earliest in mode
+                    "earliest". Neither mode value has a condition, so the
+                    tool takes the early group for hold and the late one for
+                    setup. The tile's files are those that the top's flow and
+                    sign-off read
 Netlist             the final netlist
 LVS netlist         the final netlist with taps, decap and fill cells and the
                     supply pins of every cell
@@ -429,9 +435,9 @@ Open items:
   runs/vd_top_11_release_rebuild.rst).
 - From an empty build folder the layouts take about 4 h to the top's GDS, and
   each level's sign-off 16 to 17 min.
-- The top's flow and sign-off read the flow's own tile Liberty. The hand-off
-  tile views are up to 46 ps less optimistic on hold at the tile's ports, and
-  the views' read-back times the top on them as the stand-in.
+- The top's flow and sign-off read the tile's hand-off Liberty. The figures
+  above were made on the flow's former tile Liberty, which was up to 46 ps
+  optimistic on hold at the tile's ports.
 - The top's closure stage routes every net again after its edits, since an
   incremental route left markers. Its 10 ps hold margin covers the drift of
   that route.

@@ -1,5 +1,6 @@
 import argparse
 import concurrent.futures
+import filecmp
 import json
 import math
 import os
@@ -7,11 +8,13 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 import klayout.db
 
 CORNERS = ["SS", "TT", "FF"]
+ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
 MODES = ["func", "shift"]
 SESSION_SECONDS = 900
 
@@ -206,7 +209,6 @@ puts "VIEWS END"
 FLAT_SCRIPT = """
 suppress_msg 1212
 foreach lib {%(libs)s} { read_liberty $lib }
-%(blocks)s
 read_verilog %(view)s.v
 link_design %(level)s
 read_spef %(view)s.spef
@@ -232,34 +234,6 @@ puts "FACT hold [sta::worst_slack -min]"
 puts "VIEWS END"
 """
 
-# LEVEL ON THE HAND-OFF VIEWS
-# The level timed as above, its hardened blocks read from their Liberty views and early
-# twins rather than from the flow's models, which sign-off reads. Each instance's worst
-# slacks at its pins, the clock left out, stand for the checks and clocked outputs
-# that the views carry.
-BLOCK_VIEWS = """
-read_liberty -max %(view)s_%(corner)s.lib
-read_liberty -min %(view)s_%(corner)s_min.lib
-"""
-
-BLOCK_SLACKS = """
-set instances {}
-set libraries {}
-foreach block {%(blocks)s} {
-  foreach cell [get_cells -quiet -filter "ref_name == $block" *] {
-    lappend instances [get_full_name $cell]
-    lappend libraries [get_property [get_property [get_property $cell liberty_cell] library] filename]
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin is_register_clock]} continue
-      puts "SLACK [get_full_name $pin] max [get_property $pin slack_max]"
-      puts "SLACK [get_full_name $pin] min [get_property $pin slack_min]"
-    }
-  }
-}
-puts "FACT instances [join $instances { }]"
-puts "FACT libraries [join [lsort -unique $libraries] { }]"
-"""
-
 PORT_SLACKS = """
 foreach port [all_inputs -no_clocks] {
   puts "SLACK [get_full_name $port] max [get_property $port slack_max]"
@@ -272,12 +246,11 @@ foreach port [all_outputs] {
 """
 
 # LIBERTY
-# The view and its early twin on a netlist of one instance, with the standalone SDC.
+# The view on a netlist of one instance, with the standalone SDC.
 VIEW_SCRIPT = """
 suppress_msg 1212
 foreach lib {%(libs)s} { read_liberty $lib }
-read_liberty -max %(view)s_%(corner)s.lib
-read_liberty -min %(view)s_%(corner)s_min.lib
+read_liberty %(view)s_%(corner)s.lib
 read_verilog %(wrapper)s
 link_design %(level)s_ports
 read_sdc %(view)s.func.%(corner)s.sdc
@@ -298,6 +271,35 @@ def wrapper_netlist(netlist, level, path):
     lines.append(f"  {level} u_view ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
     path.write_text("\n".join(lines) + "\n")
+
+
+# BLOCK VIEWS
+# The level's flow and sign-off read its hardened blocks' Liberty from the blocks' own
+# build folders. The hand-off copies must be those files, and the func SDC that each
+# was written from.
+def signoff_libraries(level, block):
+    config = tomllib.loads(Path(f"signoff/{level}.toml").read_text())
+    for macro in config.get("macro", []):
+        if macro.get("name") == block and isinstance(macro.get("lib"), dict):
+            return {corner: Path(macro["lib"][role]) for corner, role in ROLES.items() if role in macro["lib"]}
+    return {}
+
+
+def check_block_views(check, level, block, views):
+    read = signoff_libraries(level, block)
+    for corner in CORNERS:
+        flow = read.get(corner)
+        if flow is None:
+            check.fail(f"signoff/{level}.toml: no {ROLES[corner]} lib of {block}")
+            continue
+        pairs = [(views / block / f"{block}_{corner}.lib", flow),
+                 (views / block / f"{block}.func.{corner}.sdc", flow.with_name(f"{block}.func.{corner}.sdc"))]
+        differ = [handed for handed, built in pairs
+                  if not (handed.is_file() and built.is_file() and filecmp.cmp(handed, built, shallow=False))]
+        for handed in differ:
+            check.fail(f"{handed}: not the file in {flow.parent} that the flow and sign-off of {level} read")
+        if not differ:
+            check.note(f"  {block} {corner}: Liberty and func SDC equal {flow.parent}'s, which sign-off of {level} reads")
 
 
 def signoff_port_slacks(tsv):
@@ -338,11 +340,11 @@ def main():
     for level in arguments.levels:
         view = views / level / level
         names = [".gds", ".lef", ".def", ".v", ".lvs.v", ".spef", ".pins"]
-        names += [f"_{corner}{twin}.lib" for corner in CORNERS for twin in ("", "_min")]
+        names += [f"_{corner}.lib" for corner in CORNERS]
         names += [f".{mode}.{corner}.sdc" for mode in MODES for corner in CORNERS]
         paths = [Path(f"{view}{name}") for name in names]
         for block in setup_value(level, "hardened_blocks"):
-            paths += [views / block / f"{block}_{corner}{twin}.lib" for corner in CORNERS for twin in ("", "_min")]
+            paths += [views / block / f"{block}_{corner}.lib" for corner in CORNERS]
         for path in paths:
             if not path.is_file() or path.stat().st_size == 0:
                 check.fail(f"{path}: missing or empty")
@@ -372,22 +374,12 @@ def main():
                 for flavour in flavours:
                     libs += sorted(kit_lib.glob(f"asap7sc7p5t_*_{flavour}VT_{corner}_*.lib"))
                 libs += [kit / f"lib/NLDM/{macro}.lib" for macro in macros]
-                # Sign-off reads the flow's views of the blocks inside.
-                blocks = [Path(f"build/{block}/{block}_{corner}.lib") for block in hardened]
-                block_views = "".join(BLOCK_VIEWS % {"view": views / block / block, "corner": corner}
-                                      for block in hardened)
+                blocks = [views / block / f"{block}_{corner}.lib" for block in hardened]
                 for mode in MODES:
-                    script = FLAT_SCRIPT % {"libs": tcl_list(libs + blocks), "blocks": "", "view": view,
+                    script = FLAT_SCRIPT % {"libs": tcl_list(libs + blocks), "view": view,
                                             "level": level, "mode": mode, "corner": corner,
                                             "ports": PORT_SLACKS if mode == "func" else ""}
                     jobs[(level, mode, corner)] = pool.submit(check.run, f"{level}.{mode}.{corner}", STA, script)
-                    if not hardened:
-                        continue
-                    script = FLAT_SCRIPT % {"libs": tcl_list(libs), "blocks": block_views, "view": view,
-                                            "level": level, "mode": mode, "corner": corner,
-                                            "ports": BLOCK_SLACKS % {"blocks": tcl_list(hardened)}}
-                    jobs[(level, "on_views", mode, corner)] = pool.submit(
-                        check.run, f"{level}.on_views.{mode}.{corner}", STA, script)
                 script = VIEW_SCRIPT % {"libs": tcl_list(libs), "view": view, "level": level,
                                         "corner": corner, "wrapper": wrapper, "ports": PORT_SLACKS}
                 jobs[(level, "liberty", corner)] = pool.submit(check.run, f"{level}.liberty.{corner}", STA, script)
@@ -468,93 +460,10 @@ def main():
                 rows.append((key, theirs, ours, signoff.get(key) if signoff else None))
             check.note(f"  Liberty {corner} in {seconds:.0f} s: {len(rows)} port slacks within {worst:.1f} ps of the netlist's")
             tables.append((level, corner, rows))
-        hardened = setup_value(level, "hardened_blocks")
-        if hardened:
-            check_on_views(check, level, hardened, views, Path(arguments.signoff), figures, results, work)
+        for block in setup_value(level, "hardened_blocks"):
+            check_block_views(check, level, block, views)
     write_table(work / "liberty_ports.tsv", tables)
     report(check, start)
-
-
-def signoff_block_slacks(tsv, instances):
-    worst = {"max": math.inf, "min": math.inf}
-    prefixes = tuple(f"{instance}/" for instance in instances)
-    for line in tsv.read_text().splitlines():
-        fields = line.split("\t")
-        if fields[0] == "slack" and (fields[5].startswith(prefixes) or fields[6].startswith(prefixes)):
-            worst[fields[1]] = min(worst[fields[1]], float(fields[4]) * 1000)
-    return worst
-
-
-# LEVEL ON THE HAND-OFF VIEWS
-# Sign-off reads the flow's models of the blocks, one file a corner, so this is where
-# the blocks' views with their early twins are timed in the level. No figure may be
-# negative. Sign-off's figures are shown beside them, its block figures from the worst
-# path of each endpoint that starts or ends at a block's pin.
-def check_on_views(check, level, hardened, views, signoff, figures, results, work):
-    rows = []
-    for mode in MODES:
-        for corner in CORNERS:
-            name = f"{level}.on_views.{mode}.{corner}"
-            log, seconds = results[(level, "on_views", mode, corner)]
-            if not log:
-                continue
-            check.note(f"  {mode} {corner} on the hand-off views of {' '.join(hardened)} in {seconds:.0f} s")
-            found = facts(log)
-            try:
-                ours = {"setup": float(found["setup"]), "hold": float(found["hold"])}
-                annotation = (int(found["unannotated_loaded"]), int(found["partial"]))
-                instances, libraries = found["instances"].split(), found["libraries"].split()
-                pins = port_slacks(log)
-            except (KeyError, ValueError) as error:
-                check.fail(f"{name}: unreadable session output ({error!r})")
-                continue
-            if annotation != (0, 0):
-                check.fail(f"{name}: {annotation[0]} loaded nets without parasitics, {annotation[1]} partly annotated")
-            expected = sorted(str(views / block / f"{block}_{corner}.lib") for block in hardened)
-            if not instances or libraries != expected:
-                check.fail(f"{name}: {len(instances)} block instances linked to {libraries}, not to {expected}")
-            for side, check_name in (("max", "setup"), ("min", "hold")):
-                timed = {pin: slack for (pin, pin_side), slack in pins.items()
-                         if pin_side == side and not math.isinf(slack)}
-                if not timed:
-                    check.fail(f"{name}: no timed {check_name} at a block pin")
-                    continue
-                pin = min(timed, key=timed.get)
-                ours[f"block_{check_name}"], ours[f"block_{check_name}_pin"] = timed[pin], pin
-            for key in ("setup", "hold", "block_setup", "block_hold"):
-                if key in ours and not ours[key] >= 0:
-                    where = f" at {ours[key + '_pin']}" if key.startswith("block") else ""
-                    check.fail(f"{name}: {key.replace('_', ' ')} slack {ours[key]:.1f} ps{where}")
-            theirs = {}
-            if figures is not None:
-                for key in ("setup", "hold"):
-                    value = figures.get(f"{key}_slack_{mode}_{corner}_ns")
-                    if value is not None:
-                        theirs[key] = value * 1000
-            tsv = signoff / level / "timing" / mode / corner / "sta.tsv"
-            if tsv.is_file() and instances:
-                worst = signoff_block_slacks(tsv, instances)
-                theirs["block_setup"], theirs["block_hold"] = worst["max"], worst["min"]
-            missing = [key for key in ("setup", "hold", "block_setup", "block_hold")
-                       if key not in theirs or math.isinf(theirs[key])]
-            if missing:
-                check.fail(f"{name}: sign-off's {', '.join(missing)} not found in {tsv.parent}")
-            rows.append((mode, corner, ours, theirs))
-    if not rows:
-        return
-    columns = ("setup", "hold", "block_setup", "block_hold")
-    check.note(f"  {level} on the hand-off views against sign-off, slack in ps (views / sign-off)")
-    check.note("  mode   corner  " + "".join(f"{key.replace('_', ' '):17}" for key in columns)
-               + "worst block setup and hold pins")
-    with (work / f"{level}_on_views.tsv").open("w") as handle:
-        handle.write("mode\tcorner\t" + "\t".join(f"{key}_views_ps\t{key}_signoff_ps" for key in columns)
-                     + "\tblock_setup_pin\tblock_hold_pin\n")
-        for mode, corner, ours, theirs in rows:
-            pairs = [(ours.get(key, math.nan), theirs.get(key, math.nan)) for key in columns]
-            check.note(f"  {mode:6} {corner:6}  " + "  ".join(f"{a:6.1f} / {b:6.1f}" for a, b in pairs)
-                       + f"  {ours.get('block_setup_pin', '-')} {ours.get('block_hold_pin', '-')}")
-            handle.write(f"{mode}\t{corner}\t" + "\t".join(f"{a:.2f}\t{b:.2f}" for a, b in pairs)
-                         + f"\t{ours.get('block_setup_pin', '')}\t{ours.get('block_hold_pin', '')}\n")
 
 
 def check_gds(check, level, path, die):

@@ -484,7 +484,8 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
-# hardened tile
+# Hardened tile. Its Liberty is the hand-off's, whose clocked outputs carry an early
+# timing group beside the late one, for hold.
 [[macro]]
 name = "vd_tile"
 lef = "build/vd_tile/vd_tile.lef"

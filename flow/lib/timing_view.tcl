@@ -66,10 +66,10 @@ proc view_checks {sdc} {
 
 # CLOCKED OUTPUTS
 # write_timing_model gives each clocked output only its latest arrival, which left
-# hold at out_valid 325 ps optimistic, and OpenSTA keeps one delay for parallel arcs.
-# The earliest arrival therefore goes into a second view, for read_liberty -min. Both
-# arrivals are taken without derates, as the level that reads the view applies its own.
-# Inputs launch no clock by now. {output clock min|max rise|fall} -> ps
+# hold at out_valid 325 ps optimistic. The view therefore carries the earliest arrival
+# too, in a second timing group of the same arc. Both arrivals are taken without
+# derates, as the level that reads the view applies its own. Inputs launch no clock by
+# now. {output clock min|max rise|fall} -> ps
 proc view_outputs {} {
   unset_timing_derate
   set arrivals {}
@@ -96,87 +96,100 @@ proc view_outputs {} {
 }
 
 # REWRITING THE VIEW
-# Check values are replaced in both views. In the early one, the delays of each
-# rising_edge group move by the earliest less the latest arrival.
+# Check values are replaced. Each rising_edge group is written twice, late as written
+# and early with its delays moved by the earliest less the latest arrival. OpenSTA
+# keeps only the first of two timing groups alike between two pins, so the two differ
+# in the mode of arrival, whose values carry no condition and are never disabled. A
+# level that reads the view then takes the early group for hold and the late one for
+# setup.
 proc shifted_values {line shift} {
   regexp {^(\s*values\(")(.*)("\);\s*)$} $line -> head numbers tail
   set moved [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}]
   return "$head[join $moved ,]$tail"
 }
 
-proc rewrite_group {pin lines checks bounds arrivals early} {
+proc rewrite_group {pin lines checks bounds arrivals} {
   set clock ""
   set type ""
   foreach line $lines {
     regexp {related_pin : "([^"]+)"} $line -> clock
     regexp {timing_type : (\w+);} $line -> type
   }
+  set copies [list ""]
+  if {$type eq "rising_edge"} {
+    set copies {latest earliest}
+  }
   set rewritten {}
-  set rf ""
-  foreach line $lines {
-    if {[regexp {^\s*(rise|fall)_constraint\(} $line -> rf] || [regexp {^\s*cell_(rise|fall)\(} $line -> rf]} {
-    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
-      set rf ""
-    }
-    if {$rf ne "" && [regexp {^\s*values\(} $line]} {
-      if {$type in {setup_rising hold_rising}} {
-        set side [expr {$type eq "setup_rising" ? "setup" : "hold"}]
-        set bound [list $pin [expr {$side eq "setup" ? "max" : "min"}] $rf]
-        if {[dict exists $bounds $bound]} {
-          set margin [dict get $bounds $bound]
-        } elseif {[dict exists $checks [list $pin $clock $side $rf]]} {
-          set margin [dict get $checks [list $pin $clock $side $rf]]
-        } else {
-          utl::error FLW 77 "no $side check of $pin against $clock ($rf) to replace the view's"
-        }
-        set line [regsub {values\("[^"]*"\)} $line "values(\"[format %.5f $margin]\")"]
-      } elseif {$type eq "rising_edge" && $early} {
-        foreach side {min max} {
-          if {![dict exists $arrivals [list $pin $clock $side $rf]]} {
-            utl::error FLW 78 "no $side arrival at $pin from $clock ($rf) for the early view"
+  foreach copy $copies {
+    set rf ""
+    foreach line $lines {
+      if {[regexp {^\s*(rise|fall)_constraint\(} $line -> rf] || [regexp {^\s*cell_(rise|fall)\(} $line -> rf]} {
+      } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+        set rf ""
+      }
+      if {$rf ne "" && [regexp {^\s*values\(} $line]} {
+        if {$type in {setup_rising hold_rising}} {
+          set side [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+          set bound [list $pin [expr {$side eq "setup" ? "max" : "min"}] $rf]
+          if {[dict exists $bounds $bound]} {
+            set margin [dict get $bounds $bound]
+          } elseif {[dict exists $checks [list $pin $clock $side $rf]]} {
+            set margin [dict get $checks [list $pin $clock $side $rf]]
+          } else {
+            utl::error FLW 77 "no $side check of $pin against $clock ($rf) to replace the view's"
           }
+          set line [regsub {values\("[^"]*"\)} $line "values(\"[format %.5f $margin]\")"]
+        } elseif {$copy eq "earliest"} {
+          foreach side {min max} {
+            if {![dict exists $arrivals [list $pin $clock $side $rf]]} {
+              utl::error FLW 78 "no $side arrival at $pin from $clock ($rf) for the early group"
+            }
+          }
+          set shift [expr {[dict get $arrivals [list $pin $clock min $rf]]
+                           - [dict get $arrivals [list $pin $clock max $rf]]}]
+          set line [shifted_values $line $shift]
         }
-        set shift [expr {[dict get $arrivals [list $pin $clock min $rf]]
-                         - [dict get $arrivals [list $pin $clock max $rf]]}]
-        set line [shifted_values $line $shift]
+      }
+      lappend rewritten $line
+      if {$copy ne "" && [regexp {^(\s*)timing_type : } $line -> indent]} {
+        lappend rewritten "${indent}mode (arrival, \"$copy\");"
       }
     }
-    lappend rewritten $line
   }
   return $rewritten
 }
 
-proc rewrite_view {path early_path checks bounds arrivals} {
+proc rewrite_view {path checks bounds arrivals} {
   set handle [open $path]
   set lines [split [string trimright [read $handle]] "\n"]
   close $handle
-  foreach early {0 1} {
-    set output {}
-    set pin ""
-    set depth 0
-    foreach line $lines {
-      regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-      if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{} $line]} {
-        set depth 1
-        set group [list $line]
-        continue
-      }
-      if {$depth > 0} {
-        lappend group $line
-        set text [string trim $line]
-        incr depth [expr {[string match "*\{" $text] - [string match "\}*" $text]}]
-        if {$depth == 0} {
-          lappend output {*}[rewrite_group $pin $group $checks $bounds $arrivals $early]
-        }
-        continue
-      }
-      if {$early} {
-        regsub {^library \((\S+)\)} $line {library (\1_min)} line
-      }
-      lappend output $line
+  set output {}
+  set pin ""
+  set depth 0
+  foreach line $lines {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set depth 1
+      set group [list $line]
+      continue
     }
-    set handle [open [expr {$early ? $early_path : $path}] w]
-    puts $handle [join $output "\n"]
-    close $handle
+    if {$depth > 0} {
+      lappend group $line
+      set text [string trim $line]
+      incr depth [expr {[string match "*\{" $text] - [string match "\}*" $text]}]
+      if {$depth == 0} {
+        lappend output {*}[rewrite_group $pin $group $checks $bounds $arrivals]
+      }
+      continue
+    }
+    lappend output $line
+    if {[regexp {^(\s*)cell\s*\(} $line -> indent]} {
+      lappend output "$indent  mode_definition (arrival) {" \
+        "$indent    mode_value (earliest) {" "$indent    }" \
+        "$indent    mode_value (latest) {" "$indent    }" "$indent  }"
+    }
   }
+  set handle [open $path w]
+  puts $handle [join $output "\n"]
+  close $handle
 }

@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 
-set views build/views/$top
-set work build/views/work
+set views $::env(VIEW_FOLDER)
+set work $::env(VIEW_WORK)
 set view $::env(VIEW)
 
 # LAYOUT VIEWS
@@ -60,7 +60,7 @@ read_db $build/final.odb
 # Read as sign-off reads it: the layout's parasitics first, no flow switches.
 if {$view eq "sdc"} {
   set mode $::env(MODE)
-  read_spef $views/$top.spef
+  read_spef $build/final.spef
   set ::clock_tree_built 1
   unset -nocomplain ::flow_scan_free
   source flow/lib/standalone_sdc.tcl
@@ -88,7 +88,7 @@ if {$view eq "sdc"} {
 # would count them into every arc, the others' since the next level drives the pins
 # itself. Each input, clocks too, takes its driving cell's slew instead, without which
 # the clock trees ran about 5 ps fast. flow/lib/timing_view.tcl then mends the view's
-# checks and writes its early twin.
+# checks and adds the earliest clock-to-output arrivals.
 rename ::set_driving_cell {}
 proc ::set_driving_cell {args} {}
 read_constraints func $views/$top.func.$corner.sdc
@@ -99,10 +99,10 @@ foreach line [split [string trim [read $handle]] "\n"] {
   set_input_transition -fall $fall [get_ports $name]
 }
 close $handle
-read_spef $views/$top.spef
+read_spef $build/final.spef
 unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 source flow/lib/timing_view.tcl
 lassign [view_checks $views/$top.func.$corner.sdc] checks bounds
 set arrivals [view_outputs]
-rewrite_view $views/${top}_$corner.lib $views/${top}_${corner}_min.lib $checks $bounds $arrivals
+rewrite_view $views/${top}_$corner.lib $checks $bounds $arrivals

@@ -77,9 +77,10 @@ Open:
   closure's full route, and the west column's trunk leaf, whose routed delay
   the clock stage did not see when it set the tiles' delay lines. Both belong
   in the stages before routing.
-- The top's flow and sign-off read the flow's tile Liberty, which the hand-off
-  view method shows up to 46 ps optimistic on hold at the tile's ports. The
-  views' read-back times the top on the hand-off tile views as the stand-in.
+- The top's flow and sign-off now read the tile's hand-off Liberty, which
+  gives each clocked output its earliest arrival for hold. The flow's former
+  tile Liberty was up to 46 ps optimistic on hold at the tile's ports. Record
+  39 predates the change, so the next clean rebuild renews its figures.
 - The closure stage routes every net again after its edits, since an
   incremental route left markers at untouched clock nets that were not
   traced.
@@ -148,7 +149,7 @@ reruns when the content of its inputs changes.
 The hand-off views of each level, in `build/views/LEVEL/`: `LEVEL.gds`,
 `LEVEL.def`, `LEVEL.lef`, `LEVEL.v` and `LEVEL.lvs.v` (with the physical cells),
 `LEVEL.spef`, Liberty `LEVEL_SS.lib`, `LEVEL_TT.lib` and `LEVEL_FF.lib` (each
-with a `_min` twin for the earliest clock to output), standalone SDC
+clocked output with a late and an early timing group), standalone SDC
 `LEVEL.func.CORNER.sdc` and `LEVEL.shift.CORNER.sdc`, and the pin order file
 `LEVEL.pins`. The integration notes (`doc/integration.rst`) describe them.
 
