@@ -150,3 +150,45 @@ Findings
        script checks. The south band and the outline are derived again with
        both macros upright.
      - Floorplan check script in CI.
+
+Findings of the hold buffer recovery
+------------------------------------
+
+The classification of 1.0's hold buffers (run record "Hold buffer recovery at
+the top") gave these faults in the top's implementation plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - Every input counts from the mean clk_core arrival with a minimum delay
+       of 0, and at FF the derates on the clock path, the hold uncertainty and
+       the repair margin need about 60 ps of input path. The pass-through's
+       first stage took 1,886 hold buffers at the tree stage.
+     - minor
+     - The clock stage clocks such port registers 55 ps ahead of the rest,
+       within sign-off's window and the skew target (Schladming-VD
+       specification, section Clock tree of the top).
+     - ``make hold-buffers`` on the tree stage (records 40 and 41); sign-off
+       check clocks; check-skew.
+   * - H2
+     - The chains are stitched by location before the clock branches exist,
+       so most hops cross between branches. 2,282 hold buffers stood at such
+       hops on 1.0's tree stage.
+     - minor
+     - The clock stage stitches the top's chains again by branch, port
+       branches last.
+     - ``make hold-buffers`` (records 40 and 41); check-scan.
+   * - H3
+     - One trunk leaf a column carried every tap of the west column and
+       delayed tiles 0 and 7 by about 50 ps after routing, which the clock
+       stage, on placement estimates, did not see.
+     - serious
+     - Two leaves a column, north and south of the middle channel.
+     - check-skew, neighbor tiles (record 42).

@@ -427,20 +427,17 @@ neighbor tiles 0 and 1, FF   45.3 ps      50 ps     record 39
 
 Open items:
 
-- The top's last stage before fill swaps nine cells to SLVT on the routed
-  database: the drivers of two long nets over the slew limit after the
-  closure's full route, and the delay lines, taps and trunk leaf of tiles 0
-  and 7, whose clock the routed west leaf made 50 ps late. Both faults belong
-  in the stages before routing (run record
-  runs/vd_top_11_release_rebuild.rst).
+- The figures above are release 1.0's. The flow has changed since (run
+  record "Hold buffer recovery at the top"): the pass-through's first stage
+  takes its clock 55 ps ahead of the other top registers at SS, the top's
+  scan chains follow the clock branches, each column of tiles has two trunk
+  leaves, and the top is detailed-routed once and then patched. No release
+  has been built on that flow yet.
 - From an empty build folder the layouts take about 4 h to the top's GDS, and
   each level's sign-off 16 to 17 min.
 - The top's flow and sign-off read the tile's hand-off Liberty. The figures
   above were made on the flow's former tile Liberty, which was up to 46 ps
   optimistic on hold at the tile's ports.
-- The top's closure stage routes every net again after its edits, since an
-  incremental route left markers. Its 10 ps hold margin covers the drift of
-  that route.
 - The neighbor loop's budget split moved 20 ps to the launch tile
   (Schladming-VD specification, section Timing budgets). The loop's total is
   unchanged.

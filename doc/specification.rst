@@ -417,9 +417,13 @@ the tree's upper part ourselves (flow/vd_top/clock.tcl) and leave only the
 trees below its branches to the builder.
 
 - Trunk: BUFx16f buffers from a root at the clk_core pin along the middle
-  channel to four BUFx12f leaves, one over each column of tiles. Repeaters
+  channel to eight BUFx12f leaves, two over each column of tiles, one for the
+  branches north of the channel and one for those south of it. Repeaters
   stand at most 48 um apart on the way to the centre, and each leg from the
-  centre to a column pair has one halfway.
+  centre to a column pair has one halfway. In record 38 the west column's
+  single leaf carried 45.7 fF on its routed wires and took 90.9 ps at SS,
+  against 38.8 ps for the next leaf with 11.4 fF, and tiles 0 and 7 took the
+  clock about 50 ps late.
 - Branches: the ungated flops in bins of 60 x 56 um, each bin with a buffer and
   a tree below it; every clock gate with the tree below it; the eight tiles'
   clk_core pins; the SRAMs' clock pins. A gate whose registers lie in several
@@ -429,9 +433,28 @@ trees below its branches to the builder.
   clone of its own otherwise. When such bins joined the largest, one
   middle-channel register hung on a south-band tree in record 35, and seven
   leaves stood 50 to 157 um from their registers (154 ps of slew at TT).
-- Every branch hangs on the leaf of its column through a BUFx6f tap and a
-  delay line of BUFx2 cells at its root. The tap keeps a change in one line
-  from moving the other branches.
+- Every branch hangs on the leaf of its column and side through a BUFx6f tap
+  and a delay line of BUFx2 cells at its root. The tap keeps a change in one
+  line from moving the other branches.
+- Port registers. A register whose D pin sees a data input with less than
+  40 ps of hold slack at FF, with the clock still ideal, and which has more
+  than 200 ps of setup slack on every path, gets bins (and gate clones) of its
+  own, clocked 55 ps ahead of the other branches at SS. Their taps hang on
+  the trunk buffer nearest to them, since the leaves come too late. A
+  register stays with the rest if it drives a macro or tile pin, or if a
+  functional path that it starts has less than 80 ps of hold slack with the
+  clock ideal, since its early launch would then need the hold buffers
+  further on. With the first rule alone, the sample FIFO's write data took
+  448 hold buffers at the register file's inputs. On the placement of
+  1.0 the rule selects the pass-through's first stage, 264 registers.
+  The reason is the input budget. Each input counts from the mean clk_core
+  arrival with a minimum delay of 0, so at FF the input launches at the
+  early arrival of the mean register and the port register captures at its
+  own late arrival. The 5% derates on about 340 ps of clock path, the 10 ps
+  of hold uncertainty and the repair margin then took about seven hold
+  buffers a bit on the pass-through bus in record 39. The 55 ps lie within
+  sign-off's window for registers on port paths (5% of the period, 62.5 ps,
+  from the mean) and within the 100 ps of skew across the hierarchy.
 - The lines are set at SS on placement parasitics, so that the middle of each
   branch's window lands on the latest branch's middle. A register branch's
   window spans its flops' arrivals. A tile's window is its pin's arrival plus
@@ -446,13 +469,14 @@ trees below its branches to the builder.
   at TT. On the placement of record 31 the rule selects one register,
   tile_rst_n$_DFF_P_, 34.0 um from the rest of bin 0_1, and on that of record
   35 none. The clock stage's log names every register it selects.
-- After the closure, a swap stage (flow/vd_top/swap.tcl) moves the clock path
-  of any tile whose clk_core pin is more than 20 ps after the earliest tile's
-  (its delay line, tap and trunk leaf) to SLVT, on the routed wires. In
-  record 38 the routed leaf over the west column took 90.9 ps at SS against
-  38.8 ps for the next, and tiles 0 and 7 took the clock 53 and 50 ps late.
-  The same stage moves the driver of any standard cell pin over 300 ps of slew
-  at SS to SLVT.
+- Scan chains by branch. Once the branches are built, the clock stage
+  stitches the top's chains again. Each chain keeps its area, and its walk
+  stays on one branch while that branch has flops left in the area, so that
+  a chain crosses between branches as seldom as its area allows. The port
+  registers' branches come last in a chain, since a hop from one of them
+  into a later branch would need the 55 ps as hold delay. The chains grow
+  from 6,737 to 9,560 um of estimated wire, and the buffers that placement's
+  repair had put on the old hops are removed.
 
 Power grid of the top
 ---------------------

@@ -38,3 +38,6 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 37,vd_top,final,13.7,0.0,7.9,0,0,29635,3827.2,53.3,0.0,vd_top_11_release_rebuild.rst
 38,vd_top,final,13.7,0.0,7.9,0,0,29635,3827.2,53.3,0.0,vd_top_11_release_rebuild.rst
 39,vd_top,final,8.8,0.0,8.0,0,0,29635,3827.2,53.3,0.0,vd_top_11_release_rebuild.rst
+40,vd_top,cts,0.9,0.0,1.1,,,27938,3617.1,,0.0,vd_top_12_hold_recovery.rst
+41,vd_top,cts,24.1,0.0,5.5,,,24013,3328.5,,0.0,vd_top_12_hold_recovery.rst
+42,vd_top,route,-2.2,-8.5,-8.2,0,0,24623,3442.1,,0.0,vd_top_12_hold_recovery.rst

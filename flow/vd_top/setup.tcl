@@ -53,7 +53,10 @@ set place_repair_timing 1
 set place_max_displacement {80 80}  ;# um, buffers on wires that cross a tile must reach a channel
 
 # ROUTE
-# Hold is repaired at both corners with this margin (ps) beyond the SDC's 10 ps.
+# Hold is repaired at both corners with this margin (ps) beyond the SDC's 10 ps. On
+# record 42 the endpoints under 20 ps drifted from the global route to the extracted
+# wires by -0.5 ps at the median and -15.3 ps at 1%, and the ECO stage repairs that
+# tail with its own 10 ps.
 set route_hold_margin 5
 
 # SCAN

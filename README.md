@@ -72,26 +72,18 @@ Open:
   from smp_first), its hold at FF +8.0 ps, its VSS drop 1.88% of 2.0%, the
   tile's setup +1.5 ps, and ld_data[38]'s data slew 319.4 ps of 320 ps. SRAM
   paths are estimates, since their timing views are typical only.
-- The swap stage (flow/vd_top/swap.tcl) mends two faults of the earlier
-  stages on the routed database: a weak driver on two long nets after the
-  closure's full route, and the west column's trunk leaf, whose routed delay
-  the clock stage did not see when it set the tiles' delay lines. Both belong
-  in the stages before routing.
 - The top's flow and sign-off now read the tile's hand-off Liberty, which
   gives each clocked output its earliest arrival for hold. The flow's former
   tile Liberty was up to 46 ps optimistic on hold at the tile's ports. Record
   39 predates the change, so the next clean rebuild renews its figures.
-- The closure stage routes every net again after its edits, since an
-  incremental route left markers at untouched clock nets that were not
-  traced.
-- The top's hold buffers, many of them on scan hops between clock branches,
-  are an area and power recovery job; they were not counted on record 39.
+- Release 1.1 (section Release 1.1, in progress): the flow after 1.0 has not
+  yet been built and signed off from an empty build folder.
 - Mutant survivors that no port-level test reaches: the FIFO's write clock
   edge and one engine's issue flag (`runs/bench_mutants.rst`).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged v1.0. Its RTL, constraints and flow equal
+Release 1.0 is commit 03b4638. Its RTL, constraints and flow equal
 those of de3399f, on which the build below ran, and it adds that run's
 records (`runs/signoff.csv` as the sign-off runs recorded it) and the
 documents.
@@ -121,6 +113,27 @@ documents.
   its gatesim on the synthesized and the final netlists of both levels, each
   from four initial states (24 of 24 items pass at each level).
 - Open items: section Status.
+
+## Release 1.1 (in progress)
+
+Release 1.1 is to recover the top's hold buffers, route the top once and sign
+it off on the tile's hand-off Liberty. Its flow so far is on main; it has not
+yet been built from an empty build folder, so nothing of it is signed off. The run
+record `runs/vd_top_12_hold_recovery.rst` gives the detail.
+
+| Figure | 1.0 (03b4638) | 1.1 work so far | Run |
+|---|---|---|---|
+| hold buffers after the tree stage | 4,510 | 660 | records 40 and 41, `make hold-buffers` |
+| hold buffers on the final database | 5,639 | not built; 790 on the routed database of a development run | record 42 |
+| top cells | 29,635 (final) | 24,623 on the routed database of record 42 | records 39 and 42 |
+| top standard-cell area | 3,827.2 um2 (final) | 3,442.1 um2 on the routed database of record 42 | records 39 and 42 |
+| detailed routes of the top | 3 (route, ECO, closure) | 2 (route, ECO), since the ECO's route re-routes every net | record 42 |
+| tile Liberty of the top's flow and sign-off | the flow's own | the hand-off's, one file a corner | 599181f |
+
+Still to do for the release: one uninterrupted `make signoff` from an empty
+build folder at both levels, with `--release`; the own checks and `make
+views` on it; 1.0's final database classed by `make hold-buffers`; an ECO
+that keeps the route stage's wires; the smp_first input path read again.
 
 ## Tools
 
@@ -162,7 +175,7 @@ clocked output with a late and an early timing group), standalone SDC
 | `model/`, `tests/` | the bit-exact reference model, the channel model, the case generator, its unit tests and the generated cases |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode, and each level's pin order |
-| `flow/` | synthesis, floorplan, placement, clock tree, routing, ECO, closure, finishing and view scripts, a shared library and one folder per level |
+| `flow/` | synthesis, floorplan, placement, clock tree, routing, ECO, finishing and view scripts, a shared library and one folder per level |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs, run records and layout pictures |
