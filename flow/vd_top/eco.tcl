@@ -57,7 +57,8 @@ check_placement -verbose
 
 # INCREMENTAL ROUTE
 # A net loses its wires if one of its cells is new, moved or resized, or if its pins
-# changed. Every other net keeps the route stage's wires.
+# changed. On record 42 the router, in this session, took none of the other nets'
+# wires as given and routed every net that has a guide again, as long as a full route.
 set edited [dict create]
 foreach inst [$db_block getInsts] {
   set name [$inst getName]
