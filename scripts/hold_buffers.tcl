@@ -241,7 +241,6 @@ proc clock_branch {inst} {
 }
 
 # PATH CLASSES
-# The first rule that matches the start and end kinds decides.
 set class_order {
   {scan_same     "scan hop, one clock branch"}
   {scan_cross    "scan hop, across clock branches"}
@@ -258,6 +257,7 @@ set class_order {
   {reset         "reset synchronizer or asynchronous pin"}
   {output        "to output port"}
 }
+# The first rule that matches the start and end kinds decides.
 proc path_class {start end} {
   if {$start eq "tile" && $end eq "tile"} {
     return tile_tile
@@ -396,12 +396,10 @@ set handle [open $report w]
 set text {}
 lappend text "hold buffers of $odb_file at FF, func, $parasitics"
 lappend text [format "%-40s %8s %10s" class buffers endpoints]
-set total 0
 foreach entry $class_order {
   lassign $entry class label
   set count [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]
   set ends [expr {[dict exists $endpoints $class] ? [dict size [dict get $endpoints $class]] : 0}]
-  incr total $count
   lappend text [format "%-40s %8d %10d" $label $count $ends]
 }
 lappend text [format "%-40s %8d" unclassed [llength $failures]]
