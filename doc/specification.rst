@@ -469,13 +469,13 @@ trees below its branches to the builder.
   at TT. On the placement of record 31 the rule selects one register,
   tile_rst_n$_DFF_P_, 34.0 um from the rest of bin 0_1, and on that of record
   35 none. The clock stage's log names every register it selects.
-- Scan chains by branch. Once the branches are built, the clock stage
-  stitches the top's chains again. Each chain keeps its area, and its walk
-  stays on one branch while that branch has flops left in the area, so that
-  a chain crosses between branches as seldom as its area allows. The port
-  registers' branches come last in a chain, since a hop from one of them
-  into a later branch would need the 55 ps as hold delay. The chains grow
-  from 6,737 to 9,560 um of estimated wire, and the buffers that placement's
+- Scan chains by branch. Once the branches are built, the clock stage stitches
+  the top's chains again. Each chain keeps its area, and its walk stays on one
+  branch while that branch has flops left in the area, so that a chain crosses
+  between branches as seldom as its area allows. The port registers' branches
+  come last in a chain, since a hop from one of them into a later branch would
+  need the 55 ps as hold delay. The chains grow from 6,738 to 9,455 um of
+  estimated wire (the five clk_core chains), and the buffers that placement's
   repair had put on the old hops are removed.
 
 Power grid of the top

@@ -75,9 +75,10 @@ Causes and fixes
   stage now stitches the top's chains again once the bins and gate clones are
   known: each chain keeps its area, and its walk stays on a branch while that
   branch has flops in the area, port branches last. The estimated chain wire
-  grows from 6,737 to 9,560 um, and 110 buffers that placement had put on the
-  old hops are removed. The 148 buffers left serve 78 crossings; no lockup
-  latch was added, since the crossings need at most a few buffers each.
+  grows from 6,738 to 9,455 um on the five clk_core chains, and 110 buffers
+  that placement had put on the old hops are removed. The 148 buffers left
+  serve 78 crossings; no lockup latch was added, since the crossings need at
+  most a few buffers each.
 - Trunk leaves. Each column now has a leaf for the branches north of the
   middle channel and one for those south of it, so that no leaf carries a
   whole column's taps (record 38: 45.7 fF on the west leaf, 90.9 ps at SS).
