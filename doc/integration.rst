@@ -431,8 +431,8 @@ Open items:
   record "Hold buffer recovery at the top"): the pass-through's first stage
   takes its clock 55 ps ahead of the other top registers at SS, the top's
   scan chains follow the clock branches, each column of tiles has two trunk
-  leaves, and the top is detailed-routed once and then patched. No release
-  has been built on that flow yet.
+  leaves, and the swap and closure stages are gone. No release has been
+  built on that flow yet.
 - From an empty build folder the layouts take about 4 h to the top's GDS, and
   each level's sign-off 16 to 17 min.
 - The top's flow and sign-off read the tile's hand-off Liberty. The figures

@@ -5,7 +5,9 @@ Records 40 to 42. The top of release 1.0 holds 5,639 hold buffers (cells named
 hold*) on its final database, 4,510 of them placed by the clock stage. We
 classed them by the path that each serves (``make hold-buffers``), removed the
 two largest classes at their cause in the clock stage, and changed the stages
-after the route so that the top is detailed-routed once and then patched.
+after the route so that the top would be detailed-routed once and then
+patched. The patch route is not yet incremental (section Stages after the
+tree).
 
 - Record 40: a fresh clone of 1.0's commit (03b4638) from an empty build folder,
   THREADS = 8, run to the top's tree stage and its global route. We stopped it
@@ -163,9 +165,25 @@ route stage's wires as given: it routes every net that has a guide, and the
 global route keeps a guide for every net. The wires of the 27,112 untouched
 nets were routed again, and the ECO stage costs as much as a full route. The
 markers that the closure stage of 1.0 met at untouched clock nets fit this:
-those nets were being routed again too. Keeping the route stage's wires needs
-either the ECO in the route stage's own session, where the router keeps its
-state, or guides for the edited nets alone; neither was tried.
+those nets were being routed again too.
+
+In its third pass (after 4,531 and 522 violations) the route stopped, as 1.0's
+ECO stage had, and the stage sent every signal net back to the router:
+
+::
+
+    [ERROR DRT-1231] Pin u_out.g_entry\[10\].stored\[0\]$_DFF_P_/SI does not have access point
+    eco: the incremental route stopped: DRT-1231
+
+That second route had not ended when the session closed, so record 42 has no
+final database. A probe on record 42's routed database took the guides off
+every net but 40 whose wires it removed: track assignment then handled 186 and
+129 wires, so the router keeps the wires of nets without a guide, but its
+first pass still walked the whole die, 10% every 4 minutes at four threads,
+with 146 violations at 50%. Keeping the route stage's wires therefore needs
+either guides for the edited nets alone, once the probe shows that it ends
+clean, or the ECO in the route stage's own session, where the router keeps its
+state. Neither is in the flow yet.
 
 
 What was not done
@@ -173,6 +191,8 @@ What was not done
 
 - No ``make signoff`` ran on the new flow from an empty build folder, and no
   release 1.1 was built. Record 40's final database, on which 1.0's 5,639
-  buffers would be classed, was not built.
+  buffers would be classed, was not built, nor was record 42's.
+- No sign-off run, own check or ``make views`` ran on a layout of the new
+  flow. The smp_first input path was not read again.
 - Record 42's clock stage is not the committed one, and its top read the
   flow's own tile Liberty, not the hand-off method's.

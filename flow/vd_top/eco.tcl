@@ -58,7 +58,8 @@ check_placement -verbose
 # INCREMENTAL ROUTE
 # A net loses its wires if one of its cells is new, moved or resized, or if its pins
 # changed. On record 42 the router, in this session, took none of the other nets'
-# wires as given and routed every net that has a guide again, as long as a full route.
+# wires as given and routed every net that has a guide again, as long as a full route,
+# and stopped in its third pass with DRT-1231 at an SI pin, as in 1.0's ECO stage.
 set edited [dict create]
 foreach inst [$db_block getInsts] {
   set name [$inst getName]

@@ -127,7 +127,7 @@ record `runs/vd_top_12_hold_recovery.rst` gives the detail.
 | hold buffers on the final database | 5,639 | not built; 790 on the routed database of a development run | record 42 |
 | top cells | 29,635 (final) | 24,623 on the routed database of record 42 | records 39 and 42 |
 | top standard-cell area | 3,827.2 um2 (final) | 3,442.1 um2 on the routed database of record 42 | records 39 and 42 |
-| detailed routes of the top | 3 (route, ECO, closure) | 2 (route, ECO), since the ECO's route re-routes every net | record 42 |
+| detailed routes of the top | 3 (route, ECO, closure) | still more than one: the ECO's route re-routed every net, stopped with DRT-1231 and fell back to a full route | record 42 |
 | tile Liberty of the top's flow and sign-off | the flow's own | the hand-off's, one file a corner | 599181f |
 
 Still to do for the release: one uninterrupted `make signoff` from an empty
