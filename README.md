@@ -78,6 +78,10 @@ Open:
   39 predates the change, so the next clean rebuild renews its figures.
 - Release 1.1 (section Release 1.1, in progress): the flow after 1.0 has not
   yet been built and signed off from an empty build folder.
+- The top's ECO stage routes every net again: the router takes no wire of the
+  route stage as given, and on record 42 it stopped with DRT-1231 at an
+  untouched flop's SI pin and fell back to a full route
+  (`runs/vd_top_12_hold_recovery.rst`).
 - Mutant survivors that no port-level test reaches: the FIFO's write clock
   edge and one engine's issue flag (`runs/bench_mutants.rst`).
 
