@@ -180,7 +180,7 @@ final database. A probe on record 42's routed database took the guides off
 every net but 40 whose wires it removed: track assignment then handled 186 and
 129 wires, so the router keeps the wires of nets without a guide, but its
 first pass still walked the whole die, 10% every 4 minutes at four threads,
-with 146 violations at 50%. Keeping the route stage's wires therefore needs
+and its 25 minute limit stopped it at 50% with 146 violations. Keeping the route stage's wires therefore needs
 either guides for the edited nets alone, once the probe shows that it ends
 clean, or the ECO in the route stage's own session, where the router keeps its
 state. Neither is in the flow yet.
