@@ -157,6 +157,7 @@ pytest (Debian's `python3-pytest`), which `.ci/run` installs when it is missing.
 | `make signoff` | rebuilds both levels, runs `signoff run --record` on each, the project's own checks and `make views`, and prints its wall time |
 | `make views` | the hand-off views of both levels under `build/views/vd_tile` and `build/views/vd_top`, read back by `scripts/check_views.py` |
 | `make check-vd_tile`, `make check-vd_top` | the placed level against its floorplan, pin order and scan targets |
+| `make hold-buffers HOLD_ODB=build/vd_top/final.odb` | counts the top's hold buffers by the path that each serves (no sign-off target) |
 | `make power-sources` | writes both sign-off configurations' supply feed points from the top's floorplan; `make check-sources` fails when they no longer match it |
 | `python3 -m model.make_cases` | writes the bench's case files in `tests/cases/` |
 
