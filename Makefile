@@ -346,15 +346,22 @@ hold-buffers: $(KIT_STAMP)
 # does not stop the later ones, and the target fails if any failed. Every step is a
 # sub-make, so that make -n runs none of them.
 # The runs record their figures in runs/signoff.csv, which is committed by hand.
+# The tile's sign-off runs beside the top's layout, which reads only the tile's views.
 signoff-vd_tile signoff-vd_top: signoff-%:
-	signoff run -j $(THREADS) signoff/$*.toml --record --out $(SIGNOFF_OUT)/$*
+	signoff run -j $(THREADS) signoff/$*.toml --release --record --out $(SIGNOFF_OUT)/$*
 
 signoff:
 	start=$$(date +%s); \
 	status=0; \
-	$(MAKE) build/vd_tile/final.gds build/vd_top/final.gds || status=1; \
+	$(MAKE) build/vd_tile/final.gds build/vd_tile/abstract.done || status=1; \
 	if [ $$status = 0 ]; then \
-	  for step in signoff-vd_tile signoff-vd_top $(OWN_CHECKS) views; do $(MAKE) $$step || status=1; done; \
+	  $(MAKE) signoff-vd_tile > build/signoff-vd_tile.log 2>&1 & tile=$$!; \
+	  $(MAKE) build/vd_top/final.gds || status=1; \
+	  wait $$tile || status=1; \
+	  cat build/signoff-vd_tile.log; \
+	fi; \
+	if [ $$status = 0 ]; then \
+	  for step in signoff-vd_top $(OWN_CHECKS) views; do $(MAKE) $$step || status=1; done; \
 	fi; \
 	echo "signoff: wall time $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
 	exit $$status

@@ -27,8 +27,7 @@ foreach net [$db_block getNets] {
 # The route stage repaired on the global route's estimate. Slew keeps 20% of the
 # limit, since extraction read a net of 68 loads 11% slower than the estimate, and
 # sign-off's data slew target for the top is 300 ps of the kit's 320. Hold keeps
-# eco_hold_margin beyond the SDC's 10 ps, which covers what the incremental route
-# below moves.
+# eco_hold_margin beyond the SDC's 10 ps, which covers what the route below moves.
 set eco_hold_margin 10
 repair_design -slew_margin 20 -cap_margin 20
 report_worst_slack -min -digits 1
@@ -39,7 +38,7 @@ report_worst_slack -max -digits 1
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells
-# move and the routed wires of the rest stay valid.
+# move and the timing that the repair saw holds.
 set locked {}
 foreach inst [$db_block getInsts] {
   set name [$inst getName]
@@ -55,11 +54,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# INCREMENTAL ROUTE
-# A net loses its wires if one of its cells is new, moved or resized, or if its pins
-# changed. On record 42 the router, in this session, took none of the other nets'
-# wires as given and routed every net that has a guide again, as long as a full route,
-# and stopped in its third pass with DRT-1231 at an SI pin, as in 1.0's ECO stage.
+# ROUTE OF THE EDITS
+# Every signal net is routed again on its guides once any cell changed. Record 42
+# showed that the router, in a new session, routes every net that has a guide again
+# even where its wires were kept, so an incremental route costs as much as a full one.
+# It also stopped there, as in 1.0, with DRT-1231 at a pin that no edit touched.
 set edited [dict create]
 foreach inst [$db_block getInsts] {
   set name [$inst getName]
@@ -78,39 +77,9 @@ foreach net [$db_block getNets] {
     dict set edited $name $net
   }
 }
-puts "eco: [dict size $edited] nets to route again"
+puts "eco: [dict size $edited] nets edited"
 global_route -end_incremental -congestion_report_file $reports/5_eco.congestion.rpt
-dict for {name net} $edited {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-proc route_markers {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set handle [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-set markers 0
-if {[dict size $edited] && [catch {detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1} error]} {
-  puts "eco: the incremental route stopped: $error"
-  set markers -1
-}
-
-# FULL ROUTE
-# A stop or markers in the incremental route send every signal net back to the
-# router on its guides, as the route stage does.
-if {$markers == 0} {
-  set markers [route_markers $reports/5_eco.drc.rpt]
-}
-if {$markers != 0} {
-  puts "eco: $markers markers after the incremental route, every signal net is routed again"
-  if {[file exists $reports/5_eco.drc.rpt]} {
-    file rename -force $reports/5_eco.drc.rpt $reports/5_eco.incremental.drc.rpt
-  }
+if {[dict size $edited]} {
   foreach net [$db_block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
