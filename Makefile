@@ -279,7 +279,7 @@ final_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 FLAT_ENV = KIT_LIB=$(KIT_LIB) SIGNOFF_OUT=$(SIGNOFF_OUT) WORK=$(CHECK_WORK)/flat
 OWN_CHECKS := check-vd_tile check-vd_top check-timing check-skew check-slvt check-utilization check-passthru check-xprop check-scan check-sources
 
-.PHONY: signoff signoff-vd_tile signoff-vd_top $(OWN_CHECKS)
+.PHONY: signoff signoff-vd_tile signoff-vd_top release-vd_tile release-vd_top $(OWN_CHECKS)
 
 # Neighbor loop and stall net, one corner a session.
 check-timing: $(KIT_STAMP)
@@ -345,23 +345,32 @@ hold-buffers: $(KIT_STAMP)
 # Both levels to GDS, the signoff command on each, then every own check. A failing step
 # does not stop the later ones, and the target fails if any failed. Every step is a
 # sub-make, so that make -n runs none of them.
-# The runs record their figures in runs/signoff.csv, which is committed by hand.
-# The tile's sign-off runs beside the top's layout, which reads only the tile's views.
+# The first run of a level records its figures in runs/signoff.csv, which is committed
+# by hand. The release run compares its figures with that record, so it comes second,
+# in a folder of its own. The tile's runs go beside the top's layout, which reads only
+# the tile's views, and the top's release run beside the own checks and the views.
 signoff-vd_tile signoff-vd_top: signoff-%:
-	signoff run -j $(THREADS) signoff/$*.toml --release --record --out $(SIGNOFF_OUT)/$*
+	signoff run -j $(THREADS) signoff/$*.toml --record --out $(SIGNOFF_OUT)/$*
+
+release-vd_tile release-vd_top: release-%:
+	signoff run -j $(THREADS) signoff/$*.toml --release --out $(SIGNOFF_OUT)/$*.release
 
 signoff:
 	start=$$(date +%s); \
 	status=0; \
 	$(MAKE) build/vd_tile/final.gds build/vd_tile/abstract.done || status=1; \
 	if [ $$status = 0 ]; then \
-	  $(MAKE) signoff-vd_tile > build/signoff-vd_tile.log 2>&1 & tile=$$!; \
+	  { $(MAKE) signoff-vd_tile && $(MAKE) release-vd_tile; } > build/signoff-vd_tile.log 2>&1 & tile=$$!; \
 	  $(MAKE) build/vd_top/final.gds || status=1; \
 	  wait $$tile || status=1; \
 	  cat build/signoff-vd_tile.log; \
 	fi; \
 	if [ $$status = 0 ]; then \
-	  for step in signoff-vd_top $(OWN_CHECKS) views; do $(MAKE) $$step || status=1; done; \
+	  $(MAKE) signoff-vd_top || status=1; \
+	  $(MAKE) release-vd_top > build/release-vd_top.log 2>&1 & top=$$!; \
+	  for step in $(OWN_CHECKS) views; do $(MAKE) $$step || status=1; done; \
+	  wait $$top || status=1; \
+	  cat build/release-vd_top.log; \
 	fi; \
 	echo "signoff: wall time $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
 	exit $$status

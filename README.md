@@ -154,7 +154,7 @@ pytest (Debian's `python3-pytest`), which `.ci/run` installs when it is missing.
 | `make ci` | the test command: model unit tests, sign-off of lock, design, bench, coverage and mutants at both levels, the tile's flow through placement with its checks, early sign-off on both levels, and the floorplan, pin order and scan target check |
 | `make tile` | the tile from RTL to GDS and the views that the top reads |
 | `make top` | the top from RTL to GDS, on the tile's views |
-| `make signoff` | rebuilds both levels, runs `signoff run --release --record` on each (the tile's beside the top's layout), the project's own checks and `make views`, and prints its wall time |
+| `make signoff` | rebuilds both levels, runs `signoff run --record` and then `signoff run --release` on each (the tile's beside the top's layout), the project's own checks and `make views`, and prints its wall time |
 | `make views` | the hand-off views of both levels under `build/views/vd_tile` and `build/views/vd_top`, read back by `scripts/check_views.py` |
 | `make check-vd_tile`, `make check-vd_top` | the placed level against its floorplan, pin order and scan targets |
 | `make hold-buffers HOLD_ODB=build/vd_top/final.odb` | counts the top's hold buffers by the path that each serves (no sign-off target) |
