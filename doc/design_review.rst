@@ -192,3 +192,24 @@ the top") gave these faults in the top's implementation plan.
      - serious
      - Two leaves a column, north and south of the middle channel.
      - check-skew, neighbor tiles (record 42).
+   * - H4
+     - The clock stage aims the port branches 55 ps ahead of its own middle
+       of the other branches, on placement parasitics, while sign-off measures
+       them against the mean clk_core arrival of the routed top. Record 44's
+       port branches came 71.6 ps ahead at SS, beyond the 62.5 ps window, and
+       the inputs that they capture kept only +4.6 ps of hold at SS, which
+       the flow's two-corner session read as +9.5 ps.
+     - serious
+     - Open. The aim needs sign-off's mean and room for the drift of record
+       44, and hold on these inputs needs timing one corner a session.
+     - Sign-off check clocks, port_skew (record 44).
+   * - H5
+     - The delay lines are set on placement estimates. In record 44 the
+       route stage routed the 27 um tap net of the broadcast unit's control
+       gate far longer than its span (33.5 fF, 2.19 kohm), and that branch came 59 ps
+       late. With the port registers early, clk_core spread over 159.8 ps of
+       the 100 ps allowed.
+     - serious
+     - Open. The lines need the routed or global-routed tap nets, or those
+       nets routed first.
+     - check-skew (record 44).

@@ -431,10 +431,12 @@ Open items:
   record "Hold buffer recovery at the top"): the pass-through's first stage
   takes its clock 55 ps ahead of the other top registers at SS, the top's
   scan chains follow the clock branches, each column of tiles has two trunk
-  leaves, and the swap and closure stages are gone. No release has been
-  built on that flow yet.
-- From an empty build folder the layouts take about 4 h to the top's GDS, and
-  each level's sign-off 16 to 17 min.
+  leaves, and the swap and closure stages are gone. Its first build (run
+  record "Release 1.1 build", record 44) fails the top's sign-off on port
+  skew, so no release stands on that flow yet.
+- From an empty build folder the layouts take about 4 h to the top's GDS
+  (245 min in record 44). Each level's sign-off takes 14 to 24 min a run,
+  and a release needs two runs a level.
 - The top's flow and sign-off read the tile's hand-off Liberty. The figures
   above were made on the flow's former tile Liberty, which was up to 46 ps
   optimistic on hold at the tile's ports.

@@ -454,7 +454,11 @@ trees below its branches to the builder.
   of hold uncertainty and the repair margin then took about seven hold
   buffers a bit on the pass-through bus in record 39. The 55 ps lie within
   sign-off's window for registers on port paths (5% of the period, 62.5 ps,
-  from the mean) and within the 100 ps of skew across the hierarchy.
+  from the mean) and within the 100 ps of skew across the hierarchy. On the
+  routed top of record 44 the same branches arrived 71.6 ps before sign-off's
+  mean at SS and failed that window, so the aim of 55 ps against the clock
+  stage's own middle is not yet right (run record "Release 1.1 build",
+  section Port skew).
 - The lines are set at SS on placement parasitics, so that the middle of each
   branch's window lands on the latest branch's middle. A register branch's
   window spans its flops' arrivals. A tile's window is its pin's arrival plus

@@ -72,16 +72,24 @@ Open:
   from smp_first), its hold at FF +8.0 ps, its VSS drop 1.88% of 2.0%, the
   tile's setup +1.5 ps, and ld_data[38]'s data slew 319.4 ps of 320 ps. SRAM
   paths are estimates, since their timing views are typical only.
-- The top's flow and sign-off now read the tile's hand-off Liberty, which
-  gives each clocked output its earliest arrival for hold. The flow's former
-  tile Liberty was up to 46 ps optimistic on hold at the tile's ports. Record
-  39 predates the change, so the next clean rebuild renews its figures.
-- Release 1.1 (section Release 1.1, in progress): the flow after 1.0 has not
-  yet been built and signed off from an empty build folder.
-- The top's ECO stage routes every net again: the router takes no wire of the
-  route stage as given, and on record 42 it stopped with DRT-1231 at an
-  untouched flop's SI pin and fell back to a full route
-  (`runs/vd_top_12_hold_recovery.rst`).
+- Release 1.1 (section Release 1.1): its top fails sign-off on port skew.
+  The clock stage sets the pass-through's first-stage registers 55 ps ahead of
+  its own estimate of the other branches, and on the routed top they arrive
+  71.6 ps before sign-off's mean at SS (window 62.5 ps). The same registers
+  hold the worst hold slack, +4.6 ps at SS, where the flow's final timing
+  reads +9.5 ps at the same pin, so the flow does not yet time these inputs
+  as sign-off does (record 44).
+- Release 1.1's top also fails `make check-skew`: 159.8 ps over the clk_core
+  flops at SS (limit 100). Besides the port registers, the broadcast unit's
+  control branch came 59 ps late, on a 27 um tap net that the route stage
+  routed far longer than its span (33.5 fF), which the clock stage's
+  placement estimate did not see (record 44).
+- The top is still detail-routed twice. The router, in the ECO's session,
+  routes every guided net again, and with the other nets' wires kept it
+  stops with DRT-1231 at an untouched flop's SI pin (record 42 and the probe
+  in record 44), so the ECO stage routes every signal net again on its guides
+  (84 min in record 44).
+- No uninterrupted `make signoff` of the current target has run.
 - Mutant survivors that no port-level test reaches: the FIFO's write clock
   edge and one engine's issue flag (`runs/bench_mutants.rst`).
 
@@ -118,26 +126,33 @@ documents.
   from four initial states (24 of 24 items pass at each level).
 - Open items: section Status.
 
-## Release 1.1 (in progress)
+## Release 1.1 (not signed off)
 
 Release 1.1 is to recover the top's hold buffers, route the top once and sign
-it off on the tile's hand-off Liberty. Its flow so far is on main; it has not
-yet been built from an empty build folder, so nothing of it is signed off. The run
-record `runs/vd_top_12_hold_recovery.rst` gives the detail.
+it off on the tile's hand-off Liberty. Its first build from an empty build
+folder (records 43 and 44, run record `runs/vd_top_13_release_build.rst`)
+ran `make signoff` on 62caf8d and built both levels to GDS in 245 min. The
+target's first sign-off step then stopped, since signoff takes `--release`
+and `--record` only in separate runs; aedee8d runs them one after the other,
+and its sign-off steps ran by make in the same build folder. The tile says
+SIGNOFF PASS with and without `--release`. The top says SIGNOFF FAIL on port
+skew, so 1.0 stays the release.
 
-| Figure | 1.0 (03b4638) | 1.1 work so far | Run |
-|---|---|---|---|
-| hold buffers after the tree stage | 4,510 | 660 | records 40 and 41, `make hold-buffers` |
-| hold buffers on the final database | 5,639 | not built; 790 on the routed database of a development run | record 42 |
-| top cells | 29,635 (final) | 24,623 on the routed database of record 42 | records 39 and 42 |
-| top standard-cell area | 3,827.2 um2 (final) | 3,442.1 um2 on the routed database of record 42 | records 39 and 42 |
-| detailed routes of the top | 3 (route, ECO, closure) | still more than one: the ECO's route re-routed every net, stopped with DRT-1231 and fell back to a full route | record 42 |
-| tile Liberty of the top's flow and sign-off | the flow's own | the hand-off's, one file a corner | 599181f |
-
-Still to do for the release: one uninterrupted `make signoff` from an empty
-build folder at both levels, with `--release`; the own checks and `make
-views` on it; 1.0's final database classed by `make hold-buffers`; an ECO
-that keeps the route stage's wires; the smp_first input path read again.
+| Figure | 1.0 (03b4638, record 39) | 1.1 build (layout of 62caf8d, sign-off steps of aedee8d, record 44) |
+|---|---|---|
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, clocks: port skew 71.6 ps at SS (limit 62.5) |
+| hold buffers, tree stage | 4,510 (record 40) | 681 |
+| hold buffers, final database | 5,639 | 907 |
+| top cells, no decaps | 29,635 | 24,805 |
+| top standard-cell area | 3,827.2 um2 | 3,461.5 um2 |
+| workload power at TT, with the tiles | 122.8 mW | 121.9 mW (top clock 3.26, sequential 2.34, combinational 4.62 mW) |
+| top setup at SS, worst | +8.8 ps | +79.3 ps |
+| top hold, worst | +8.0 ps at FF | +4.6 ps at SS, +7.2 ps at FF |
+| clk_core skew at the flops, SS | 85.7 ps | 159.8 ps, `make check-skew` fails (limit 100) |
+| data slew at SS | 319.4 ps | 291.1 ps |
+| top IR drop, worst rail | 1.88% | 1.87% |
+| detailed routes of the top | 3 | 2 |
+| `make signoff` wall time | 371 min | 245 min to both GDS, then 53 min of sign-off steps by hand, not one run |
 
 ## Tools
 
