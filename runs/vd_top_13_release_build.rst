@@ -119,10 +119,10 @@ Stages after the tree
     eco:   worst slack min 10.0
     eco:   worst slack max 6.1
     eco: 507 nets edited
-    eco:   [INFO DRT-0199]   Number of violations = 0.    (8th iteration)
+    eco:   [INFO DRT-0199]   Number of violations = 0.
 
-The ECO's route took 84 min: eight passes, the last four on 9, 8, 8 and 3
-violations. Hold drift between stages, for the endpoints under 20 ps
+The ECO's route took 84 min in nine passes. After the fourth it had 9
+violations, then 8, 8 and 3, and none after the ninth. Hold drift between stages, for the endpoints under 20 ps
 (``scripts/hold_drift.py``):
 
 =================================  ======  ======  ======  =======  ======
@@ -196,8 +196,7 @@ hold* instances                             681        907
 ==========================================  =========  =========
 
 Every buffer was classed at both stages. The SRAM class grew most after the
-tree (57 to 175), on the table's and the FIFO's write data and the slew
-buffers in front of them.
+tree (57 to 175). We did not break it down by macro.
 
 Port skew
 ---------
@@ -289,12 +288,12 @@ g_tile[4] to the output scan_out[18], and the next two start at smp_first:
 The ready register has +112.7 ps in the flow's final timing. The smp_first
 input still carries five hold buffers ahead of every branch, three before its
 input buffer and two after it (hold6651, hold6648, hold6652, input325,
-hold6653, hold6649), about 110 ps at SS. They serve the hold of the marker
+hold6653, hold6649), about 120 ps at SS. They serve the hold of the marker
 registers, u_smp_fifo.marker_first_q[*], which take smp_first almost
 directly; sign-off's worst hold at FF (+7.2 ps) ends at marker_first_q[1].
 On record 42's routed database before its ECO the path to ready_q had +11.7
-ps and eight hold buffers. The path now has 80 ps to spare, so we made no
-constraint or flow change for it; the buffers on the shared input net stay a
+ps and eight hold buffers. The paths from smp_first now have 80 ps or more
+to spare, so we made no constraint or flow change for them; the buffers on the shared input net stay a
 cost that the next hold repair could place on the marker branch alone.
 
 Incremental ECO route, second probe
@@ -328,9 +327,9 @@ Kept wires save track assignment only. Each pass still walks the whole die
 and repairs the kept wires where new ones cross them, so it takes as long as
 a pass of a full route. Both variants stop in the third pass at the same SI
 pin of a flop that no edit touched, and a route that starts with no signal
-wires (1.0's closure stage, record 6's ECO, record 44's ECO) has never stopped
-there. We take the stop to be the router's, with the wires present when it
-looks for access points; this is not proven. The ECO stage therefore sends
+wires (1.0's closure stage, record 6's ECO, record 44's ECO) did not stop
+there in any of those runs. We take the stop to be the router's, with the
+wires present when it looks for access points; this is not proven. The ECO stage therefore sends
 every signal net back to the router on its guides once any cell changed
 (62caf8d). It routed clean in record 44.
 
@@ -338,8 +337,9 @@ What failed or went unchecked
 -----------------------------
 
 - ``make signoff`` on 62caf8d ended in FAIL at its first sign-off step (wrong
-  arguments), and the sign-off steps ran afterwards by make on aedee8d in the
-  same build folder. No uninterrupted run of the fixed target exists.
+  arguments). The sign-off steps ran by make on aedee8d in the same build
+  folder, the tile's beside the top's route. No uninterrupted run of the
+  fixed target exists.
 - The top fails sign-off on port skew, and its hold margin (+4.6 ps) is under
   1.0's. runs/signoff.csv keeps 1.0's figures, the last signed-off ones; record
   44's record run wrote its figures only into the build clone.
