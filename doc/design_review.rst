@@ -198,10 +198,13 @@ the top") gave these faults in the top's implementation plan.
        them against the mean clk_core arrival of the routed top. Record 44's
        port branches came 71.6 ps ahead at SS, beyond the 62.5 ps window, and
        the inputs that they capture kept only +4.6 ps of hold at SS, which
-       the flow's two-corner session read as +9.5 ps.
+       the flow's two-corner session read as +9.5 ps: its input reference
+       pin, picked for SS and FF at once, arrives 4.9 ps after the one that
+       sign-off picks at SS.
      - serious
      - Open. The aim needs sign-off's mean and room for the drift of record
-       44, and hold on these inputs needs timing one corner a session.
+       44, and hold on these inputs needs sign-off's reference pin at each
+       corner.
      - Sign-off check clocks, port_skew (record 44).
    * - H5
      - The delay lines are set on placement estimates. In record 44 the

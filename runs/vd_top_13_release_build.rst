@@ -231,14 +231,16 @@ The same registers hold the top's worst hold slack, +4.6 ps at SS:
 Here the input counts from sign-off's reference pin, u_table.g_point[3].value_q[4],
 with the early derate, and the register captures with the late one. The flow's
 final session, which loads SS and FF together, reads +9.5 ps at the same pin
-and +8.9 ps at worst over all endpoints, so it does not time these inputs as
-sign-off does. We have not yet found which of the reference pin, the
-corners loaded together or the derates makes the 4.9 ps. The two
+and +8.9 ps at worst over all endpoints. The 4.9 ps lie in the reference pin.
+at_mean_arrival picks the register nearest the mean at every loaded corner
+at once, so with SS and FF loaded the flow takes sbw_out_data[0] (early
+arrival 463.3 ps at SS), while sign-off, one corner a run, takes
+u_table.g_point[3].value_q[4] (458.4 ps). The two
 misses pull against each other: a later port branch fits the window and costs
 hold at these inputs. The next build needs the clock stage to aim the port
 branches at sign-off's own mean (the signoff SDC helper mean_clock_arrival
 gives it) with room for the drift measured here, and hold repair on the
-inputs at the reference that sign-off uses, one corner a session.
+inputs against the reference pin that sign-off picks at each corner.
 
 Clock skew at the flops
 -----------------------

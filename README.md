@@ -77,8 +77,9 @@ Open:
   its own estimate of the other branches, and on the routed top they arrive
   71.6 ps before sign-off's mean at SS (window 62.5 ps). The same registers
   hold the worst hold slack, +4.6 ps at SS, where the flow's final timing
-  reads +9.5 ps at the same pin, so the flow does not yet time these inputs
-  as sign-off does (record 44).
+  reads +9.5 ps at the same pin. With SS and FF loaded together the flow's
+  input reference pin is not the one that sign-off picks at SS, and it
+  arrives 4.9 ps later (record 44).
 - Release 1.1's top also fails `make check-skew`: 159.8 ps over the clk_core
   flops at SS (limit 100). Besides the port registers, the broadcast unit's
   control branch came 59 ps late, on a 27 um tap net that the route stage
