@@ -130,7 +130,7 @@ build/vd_tile/5_route.odb: build/vd_tile/5_route.sha
 # ECO OF A ROUTED LEVEL
 # Timing on extracted parasitics, and the level's own changes (flow/LEVEL/eco.tcl).
 # The tile's need no new routing; the top's are routed incrementally.
-ECO_INPUTS = $(LIB_SCRIPTS) flow/lib/extract.tcl flow/lib/eco.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc build/$(1)/5_route.odb $($(1)_VIEWS)
+ECO_INPUTS = $(LIB_SCRIPTS) flow/lib/extract.tcl flow/lib/eco.tcl $(wildcard flow/$(1)/eco.tcl flow/$(1)/clock_trim.tcl) flow/$(1)/setup.tcl constraints/$(1).func.sdc build/$(1)/5_route.odb $($(1)_VIEWS)
 
 build/%/5_eco.sha: build/%/5_route.odb FORCE
 	$(call stamp,$(call ECO_INPUTS,$*))

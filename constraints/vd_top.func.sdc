@@ -32,11 +32,20 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
+# The flow times SS and FF in one session, where at_mean_arrival picks one reference
+# register for both corners, and sign-off picks one for each. In record 44 the flow's
+# reference came 4.9 ps after sign-off's at SS, and the pass-through inputs kept
+# +4.6 ps of hold in sign-off where the flow read +9.5. The flow therefore takes the
+# inputs' minimum delay flow_input_hold_margin below 0, and sign-off reads 0.
+set input_min 0
+if {[info exists ::flow_input_hold_margin]} {
+  set input_min [expr {-$::flow_input_hold_margin}]
+}
 
 # SAMPLE LINK
 set link_inputs [get_ports {smp_valid smp_data[*] smp_first smp_last}]
 set_input_delay {*}$core -max 500 $link_inputs
-set_input_delay {*}$core -min 0 $link_inputs
+set_input_delay {*}$core -min $input_min $link_inputs
 set_output_delay {*}$core -max 500 [get_ports smp_ready]
 set_output_delay {*}$core -min 0 [get_ports smp_ready]
 
@@ -45,20 +54,20 @@ set output_ports [get_ports {out_valid out_data[*] out_offset[*] out_last out_co
 set_output_delay {*}$core -max 560 $output_ports
 set_output_delay {*}$core -min 0 $output_ports
 set_input_delay {*}$core -max 560 [get_ports out_ready]
-set_input_delay {*}$core -min 0 [get_ports out_ready]
+set_input_delay {*}$core -min $input_min [get_ports out_ready]
 
 # PASS-THROUGH
 set pass_inputs [get_ports {sbw_in_data[*] sbw_in_ctrl[*]}]
 set pass_outputs [get_ports {sbw_out_data[*] sbw_out_ctrl[*]}]
 set_input_delay {*}$core -max 625 $pass_inputs
-set_input_delay {*}$core -min 0 $pass_inputs
+set_input_delay {*}$core -min $input_min $pass_inputs
 set_output_delay {*}$core -max 625 $pass_outputs
 set_output_delay {*}$core -min 0 $pass_outputs
 
 # REGISTER RING
 set ring_inputs [get_ports {ring_si ring_shift ring_upd}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
-set_input_delay {*}$ring -min 0 $ring_inputs
+set_input_delay {*}$ring -min $input_min $ring_inputs
 set_output_delay {*}$ring -max 4000 [get_ports ring_so]
 set_output_delay {*}$ring -min 0 [get_ports ring_so]
 
@@ -73,11 +82,11 @@ for {set chain 0} {$chain < 37} {incr chain} {
 }
 set core_scan_inputs [get_ports [concat scan_en $core_scan_in]]
 set_input_delay {*}$core -max 500 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
+set_input_delay {*}$core -min $input_min $core_scan_inputs
 set_output_delay {*}$core -max 500 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring -max 4000 [get_ports {scan_in[37]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[37]}]
+set_input_delay {*}$ring -min $input_min [get_ports {scan_in[37]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[37]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[37]}]
 # No sign-off mode times scan_en, since both hold it by case analysis, and it only

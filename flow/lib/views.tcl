@@ -62,7 +62,7 @@ if {$view eq "sdc"} {
   set mode $::env(MODE)
   read_spef $build/final.spef
   set ::clock_tree_built 1
-  unset -nocomplain ::flow_scan_free
+  unset -nocomplain ::flow_scan_free ::flow_input_hold_margin
   source flow/lib/standalone_sdc.tcl
   standalone_sdc constraints/$top.$mode.sdc $views/$top.$mode.$corner.sdc $corner $work
 

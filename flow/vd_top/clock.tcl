@@ -76,11 +76,15 @@ proc nearest_to_centre {pins} {
 # sees an input port with less than port_hold_room of hold slack, with the clock still
 # ideal, and has more than port_setup_room of setup slack on every path, gets bins of
 # its own, which the balance below clocks port_clock_advance ahead of the rest at SS.
-# Sign-off allows registers on port paths 5% of the period (62.5 ps) from the mean, and
-# the 100 ps of skew across the hierarchy leaves no more.
+# Sign-off allows registers on port paths 5% of the period (62.5 ps) from the mean.
+# The estimate here takes every clock wire as M5. In record 44 the routed tree came
+# 33.3 ps later at the mean, while the port branches, with little wire of their own,
+# kept their arrival. Their registers stood 35.8 ps before the mean on this stage's
+# estimate, with an advance of 55 ps, and 72.8 ps before it after route.
+# The ECO stage sets every delay line again on the extracted wires.
 set port_hold_room 40.0
 set port_setup_room 200.0
-set port_clock_advance 55.0
+set port_clock_advance 30.0
 # The path ends are read in full first, since a later slack query frees them.
 set port_ends {}
 foreach end [sta::find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner ff \

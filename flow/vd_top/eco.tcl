@@ -23,6 +23,9 @@ foreach net [$db_block getNets] {
   }
 }
 
+# CLOCK BRANCHES ON THE ROUTED WIRES
+source flow/vd_top/clock_trim.tcl
+
 # SLEW, HOLD AND SETUP ON THE ROUTED WIRES
 # The route stage repaired on the global route's estimate. Slew keeps 20% of the
 # limit, since extraction read a net of 68 loads 11% slower than the estimate, and

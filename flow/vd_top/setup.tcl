@@ -65,6 +65,9 @@ set route_hold_margin 5
 # The flow reads the functional SDC with scan_en free, so that its net gets buffers;
 # the first routed top left it unbuffered, 138 ns of slew at the SE pins.
 set flow_scan_free 1
+# ps below 0 on every input's minimum delay, for the reference register that the
+# flow's two-corner session picks (see the functional SDC).
+set flow_input_hold_margin 6
 set scan_chains {clk_core {32 33 34 35 36} clk_ring {37}}
 set scan_not_last {*sync_q\[0\]*}
 set scan_max_length 1000
