@@ -172,9 +172,9 @@ the top") gave these faults in the top's implementation plan.
        the repair margin need about 60 ps of input path. The pass-through's
        first stage took 1,886 hold buffers at the tree stage.
      - minor
-     - The clock stage clocks such port registers 55 ps ahead of the rest,
-       within sign-off's window and the skew target (Schladming-VD
-       specification, section Clock tree of the top).
+     - The clock stage clocks such port registers ahead of the rest, and the
+       ECO stage sets their lines within sign-off's window and the skew target
+       (Schladming-VD specification, section Clock tree of the top).
      - ``make hold-buffers`` on the tree stage (records 40 and 41); sign-off
        check clocks; check-skew.
    * - H2
@@ -202,10 +202,14 @@ the top") gave these faults in the top's implementation plan.
        pin, picked for SS and FF at once, arrives 4.9 ps after the one that
        sign-off picks at SS.
      - serious
-     - Open. The aim needs sign-off's mean and room for the drift of record
-       44, and hold on these inputs needs sign-off's reference pin at each
-       corner.
-     - Sign-off check clocks, port_skew (record 44).
+     - The ECO stage sets the port lines on the extracted route, against
+       sign-off's mean as sign-off reads it, with 10.5 ps of the window to
+       spare. The flow repairs every input against a minimum delay of -6 ps,
+       for the reference register that its two-corner session picks
+       (Schladming-VD specification, sections Timing budgets and Clock tree
+       of the top).
+     - Sign-off check clocks, port_skew, and hold at SS and FF (records 44
+       and 46).
    * - H5
      - The delay lines are set on placement estimates. In record 44 the
        route stage routed the 27 um tap net of the broadcast unit's control
@@ -213,6 +217,7 @@ the top") gave these faults in the top's implementation plan.
        late. With the port registers early, clk_core spread over 159.8 ps of
        the 100 ps allowed.
      - serious
-     - Open. The lines need the routed or global-routed tap nets, or those
-       nets routed first.
-     - check-skew (record 44).
+     - The ECO stage sets every delay line again on the extracted route. The
+       global route had not seen the detour, so it is no place for the
+       lines.
+     - check-skew (records 44 and 46).

@@ -316,6 +316,14 @@ The plan's first split of the loop (120, 100 and 850 ps) left the launch tile
 drives pins on both the west and the east edge, while the capture side kept
 35 ps. The split was moved by 20 ps. The loop's total is unchanged.
 
+Every port counts from the mean clk_core or clk_ring arrival, with a minimum
+delay of 0 in sign-off. The flow times SS and FF in one session, where the
+reference register that stands for the mean is picked for both corners at
+once, while sign-off picks one at each corner. In record 44 the flow's
+reference came 4.9 ps after sign-off's at SS, and the pass-through inputs kept
++4.6 ps of hold in sign-off where the flow read +9.5 ps. The flow therefore
+repairs the inputs against a minimum delay of -6 ps.
+
 Floorplan
 ---------
 
@@ -439,7 +447,8 @@ trees below its branches to the builder.
 - Port registers. A register whose D pin sees a data input with less than
   40 ps of hold slack at FF, with the clock still ideal, and which has more
   than 200 ps of setup slack on every path, gets bins (and gate clones) of its
-  own, clocked 55 ps ahead of the other branches at SS. Their taps hang on
+  own, clocked 30 ps ahead of the other branches at SS on the clock stage's
+  estimate. Their taps hang on
   the trunk buffer nearest to them, since the leaves come too late. A
   register stays with the rest if it drives a macro or tile pin, or if a
   functional path that it starts has less than 80 ps of hold slack with the
@@ -452,17 +461,26 @@ trees below its branches to the builder.
   early arrival of the mean register and the port register captures at its
   own late arrival. The 5% derates on about 340 ps of clock path, the 10 ps
   of hold uncertainty and the repair margin then took about seven hold
-  buffers a bit on the pass-through bus in record 39. The 55 ps lie within
-  sign-off's window for registers on port paths (5% of the period, 62.5 ps,
-  from the mean) and within the 100 ps of skew across the hierarchy. On the
-  routed top of record 44 the same branches arrived 71.6 ps before sign-off's
-  mean at SS and failed that window, so the aim of 55 ps against the clock
-  stage's own middle is not yet right (run record "Release 1.1 build",
-  section Port skew).
-- The lines are set at SS on placement parasitics, so that the middle of each
-  branch's window lands on the latest branch's middle. A register branch's
-  window spans its flops' arrivals. A tile's window is its pin's arrival plus
-  its view's clock tree paths (112 to 150 ps at SS).
+  buffers a bit on the pass-through bus in record 39. The offset must stay
+  within sign-off's window for registers on port paths (5% of the period,
+  62.5 ps, from the mean) and within the 100 ps of skew across the hierarchy.
+- The clock stage sets the lines at SS on placement parasitics, so that the
+  middle of each branch's window lands on the latest branch's middle. A
+  register branch's window spans its flops' arrivals. A tile's window is its
+  pin's arrival plus its view's clock tree paths (112 to 150 ps at SS).
+- The ECO stage sets every line again on the extracted route, before its
+  repairs. Each branch whose middle lies more than half a stage (9.5 ps) from
+  the registers' weighted mean takes the stages that bring it there, and keeps
+  at least one. The port lines then take the fewest stages that bring their
+  earliest register within 52 ps of sign-off's mean at SS and at FF, read as
+  sign-off reads it. That leaves 10.5 ps of the window for the ECO's route and
+  for TT. In record 44 the clock stage's estimate, with the clock wires taken
+  as M5, read the mean 33.3 ps earlier than the extraction, while the port
+  branches, with little wire of their own, kept their arrival. The port
+  registers then stood 72.8 ps before the mean after route, against 35.8 ps on
+  the estimate, and failed the window. The same route took the 27 um tap net
+  of the broadcast unit's control gate 157 um round the middle channel, which
+  the global route had not seen, and that branch came 59 ps late.
 - An SRAM samples its inputs with 50 ps of hold at every corner, so its clock
   pin is aimed 60 ps before the registers' edge.
 - clk_ring, 26 flops and two gates at the west edge, is left to the builder.
@@ -478,7 +496,7 @@ trees below its branches to the builder.
   branch while that branch has flops left in the area, so that a chain crosses
   between branches as seldom as its area allows. The port registers' branches
   come last in a chain, since a hop from one of them into a later branch would
-  need the 55 ps as hold delay. The chains grow from 6,738 to 9,455 um of
+  need the offset as hold delay. The chains grow from 6,738 to 9,455 um of
   estimated wire (the five clk_core chains), and the buffers that placement's
   repair had put on the old hops are removed.
 
