@@ -238,22 +238,28 @@ foreach branch $trim_branches {
   lappend trimmed $branch
 }
 set trim_branches $trimmed
+# A stage takes about 19 ps at SS and 10 ps at FF, so the port lines grow one stage
+# at a time until both corners are within the aim. In record 46 one step of 19 ps,
+# counted at SS, left the port registers 53.2 ps before the mean at FF.
 lassign [port_offsets $trim_branches] port_early port_late
-set add 0
-if {$port_early < -$port_clock_aim} {
-  set add [expr {int(ceil((-$port_clock_aim - $port_early) / $trim_stage_delay))}]
-}
-set trimmed {}
-foreach branch $trim_branches {
-  if {[dict get $branch port] && $add} {
-    set stages [expr {[dict get $branch stages] + $add}]
-    puts [format "clock trim: %s from %d to %d stages" [dict get $branch label] [dict get $branch stages] $stages]
-    set branch [trim_line $branch $stages]
-    incr changed
+set added 0
+while {$port_early < -$port_clock_aim} {
+  if {[incr added] > 6} {
+    utl::error FLW 75 "port lines still [format %.1f $port_early] ps before the mean after six more stages"
   }
-  lappend trimmed $branch
+  set trimmed {}
+  foreach branch $trim_branches {
+    if {[dict get $branch port]} {
+      set stages [expr {[dict get $branch stages] + 1}]
+      puts [format "clock trim: %s from %d to %d stages" [dict get $branch label] [dict get $branch stages] $stages]
+      set branch [trim_line $branch $stages]
+      incr changed
+    }
+    lappend trimmed $branch
+  }
+  set trim_branches $trimmed
+  lassign [port_offsets $trim_branches] port_early port_late
 }
-set trim_branches $trimmed
 puts "clock trim: $changed delay lines set again"
 set target [trim_target $trim_branches]
 lassign [port_offsets $trim_branches] port_early port_late
