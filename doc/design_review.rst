@@ -221,3 +221,16 @@ the top") gave these faults in the top's implementation plan.
        global route had not seen the detour, so it is no place for the
        lines.
      - check-skew (records 44 and 46).
+   * - H6
+     - The ECO stage legalizes the delay stages that its balance adds with
+       every other cell locked, and times them before their nets are routed.
+       In record 46 a new stage of clock_bin_5_2 stood 24.4 um and 25.9 um
+       from its neighbours, its two nets took about 50 ps, and that branch's
+       registers came 62.6 ps after sign-off's mean at SS. The port lines'
+       new stages stood 6 to 9 um off and came about 8 ps late, which left
+       the pass-through inputs +2.6 ps of hold at SS.
+     - serious
+     - Open. A new stage must stand by its line, or its nets must be timed
+       before the repairs. One way is a spare stage on every line from the
+       clock stage, so that the ECO stage only takes stages off.
+     - Sign-off check clocks, port_skew at SS, and check-skew (record 46).

@@ -428,14 +428,15 @@ neighbor tiles 0 and 1, FF   45.3 ps      50 ps     record 39
 Open items:
 
 - The figures above are release 1.0's. The flow has changed since (run
-  record "Hold buffer recovery at the top"): the pass-through's first stage
-  takes its clock 55 ps ahead of the other top registers at SS, the top's
-  scan chains follow the clock branches, each column of tiles has two trunk
-  leaves, and the swap and closure stages are gone. Its first build (run
-  record "Release 1.1 build", record 44) fails the top's sign-off on port
-  skew, so no release stands on that flow yet.
-- From an empty build folder the layouts take about 4 h to the top's GDS
-  (245 min in record 44). Each level's sign-off takes 14 to 24 min a run,
+  records "Hold buffer recovery at the top" and "Release 1.1 build, second
+  attempt"): the pass-through's first stage takes its clock ahead of the
+  other top registers, the top's scan chains follow the clock branches, each
+  column of tiles has two trunk leaves, the ECO stage sets the clock tree's
+  delay lines again on the extracted route, and the swap and closure stages
+  are gone. Both builds on that flow fail the top's sign-off on port skew
+  (records 44 and 46), so no release stands on it yet.
+- From an empty build folder the layouts take 211 min to the top's GDS
+  (record 46). Each level's sign-off takes 14 to 24 min a run,
   and a release needs two runs a level.
 - The top's flow and sign-off read the tile's hand-off Liberty. The figures
   above were made on the flow's former tile Liberty, which was up to 46 ps

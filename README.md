@@ -72,25 +72,31 @@ Open:
   from smp_first), its hold at FF +8.0 ps, its VSS drop 1.88% of 2.0%, the
   tile's setup +1.5 ps, and ld_data[38]'s data slew 319.4 ps of 320 ps. SRAM
   paths are estimates, since their timing views are typical only.
-- Release 1.1 (section Release 1.1): its top fails sign-off on port skew.
-  The clock stage sets the pass-through's first-stage registers 55 ps ahead of
-  its own estimate of the other branches, and on the routed top they arrive
-  71.6 ps before sign-off's mean at SS (window 62.5 ps). The same registers
-  hold the worst hold slack, +4.6 ps at SS, where the flow's final timing
-  reads +9.5 ps at the same pin. With SS and FF loaded together the flow's
-  input reference pin is not the one that sign-off picks at SS, and it
-  arrives 4.9 ps later (record 44).
-- Release 1.1's top also fails `make check-skew`: 159.8 ps over the clk_core
-  flops at SS (limit 100). Besides the port registers, the broadcast unit's
-  control branch came 59 ps late, on a 27 um tap net that the route stage
-  routed far longer than its span (33.5 fF), which the clock stage's
-  placement estimate did not see (record 44).
+- Release 1.1 (section Release 1.1): its top fails sign-off on port skew at
+  SS, by 0.125 ps (record 46). The ECO stage sets the clock tree's delay lines
+  again on the extracted route, but a stage that it adds is legalized with
+  every other cell locked, and one new stage of clock_bin_5_2 stood 25 um from
+  its line. Its two new nets, timed with no wire, took about 50 ps, and that
+  branch's registers came 62.6 ps after sign-off's mean. The same branch
+  fails `make check-skew` at SS (102.0 ps, limit 100). The port lines' new
+  stages came about 8 ps late in the same way, which leaves the pass-through
+  inputs +2.6 ps of hold at SS. Hold at FF (+4.2 ps) and data slew at SS
+  (309.5 ps) miss the 1.1 targets.
+- `make views` fails on record 46: the top's SS Liberty lies up to 11.3 ps
+  from the netlist at sbw_in_data[141] (tolerance 10 ps), optimistic on hold.
+  The cause is not yet found.
+- The 1.0 layout's final database was not rebuilt, so its 5,639 hold buffers
+  are counted but not classed.
 - The top is still detail-routed twice. The router, in the ECO's session,
   routes every guided net again, and with the other nets' wires kept it
   stops with DRT-1231 at an untouched flop's SI pin (record 42 and the probe
   in record 44), so the ECO stage routes every signal net again on its guides
-  (84 min in record 44).
-- No uninterrupted `make signoff` of the current target has run.
+  (68 min in record 46). `make signoff` took 246 min in record 46, 6 min
+  above the 4 h aim.
+- The port lines' stage step in the ECO stage's balance was counted at SS
+  only, and record 46's lines stopped one stage short of the 52 ps aim. The
+  step is now one stage at a time; that version ran on record 46's extracted
+  route in a session of its own, not in a build.
 - Mutant survivors that no port-level test reaches: the FIFO's write clock
   edge and one engine's issue flag (`runs/bench_mutants.rst`).
 
@@ -130,30 +136,33 @@ documents.
 ## Release 1.1 (not signed off)
 
 Release 1.1 is to recover the top's hold buffers, route the top once and sign
-it off on the tile's hand-off Liberty. Its first build from an empty build
-folder (records 43 and 44, run record `runs/vd_top_13_release_build.rst`)
-ran `make signoff` on 62caf8d and built both levels to GDS in 245 min. The
-target's first sign-off step then stopped, since signoff takes `--release`
-and `--record` only in separate runs; aedee8d runs them one after the other,
-and its sign-off steps ran by make in the same build folder. The tile says
-SIGNOFF PASS with and without `--release`. The top says SIGNOFF FAIL on port
-skew, so 1.0 stays the release.
+it off on the tile's hand-off Liberty. Two builds from an empty build folder
+have run. The first (records 43 and 44, run record
+`runs/vd_top_13_release_build.rst`, layout of 62caf8d) failed the top's port
+skew on the early side. The second ran `make signoff` on e91da02 without a
+break (records 45 and 46, run record `runs/vd_top_14_release_build.rst`). The
+tile says SIGNOFF PASS with and without `--release`. The top says SIGNOFF FAIL
+on port skew at SS, now on the late side (section Status), so 1.0 stays the
+release.
 
-| Figure | 1.0 (03b4638, record 39) | 1.1 build (layout of 62caf8d, sign-off steps of aedee8d, record 44) |
-|---|---|---|
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, clocks: port skew 71.6 ps at SS (limit 62.5) |
-| hold buffers, tree stage | 4,510 (record 40) | 681 |
-| hold buffers, final database | 5,639 | 907 |
-| top cells, no decaps | 29,635 | 24,805 |
-| top standard-cell area | 3,827.2 um2 | 3,461.5 um2 |
-| workload power at TT, with the tiles | 122.8 mW | 121.9 mW (top clock 3.26, sequential 2.34, combinational 4.62 mW) |
-| top setup at SS, worst | +8.8 ps | +79.3 ps |
-| top hold, worst | +8.0 ps at FF | +4.6 ps at SS, +7.2 ps at FF |
-| clk_core skew at the flops, SS | 85.7 ps | 159.8 ps, `make check-skew` fails (limit 100) |
-| data slew at SS | 319.4 ps | 291.1 ps |
-| top IR drop, worst rail | 1.88% | 1.87% |
-| detailed routes of the top | 3 | 2 |
-| `make signoff` wall time | 371 min | 245 min to both GDS, then 53 min of sign-off steps by hand, not one run |
+| Figure | 1.0 (03b4638, record 39) | first 1.1 build (record 44) | second 1.1 build (e91da02, record 46) |
+|---|---|---|---|
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, clocks | SIGNOFF FAIL, clocks |
+| port skew, clk_core SS (limit 62.5 ps) | 26.4 ps | 71.6 ps, early | 62.6 ps, late |
+| hold buffers, tree stage | 4,510 (record 40) | 681 | 988 |
+| hold buffers, final database | 5,639 | 907 | 1,330 |
+| top cells, no decaps | 29,635 | 24,805 | 25,177 |
+| top standard-cell area | 3,827.2 um2 | 3,461.5 um2 | 3,482.9 um2 |
+| workload power at TT, with the tiles | 122.8 mW | 121.9 mW | 122.0 mW |
+| top clock, sequential, combinational power | not recorded | 3.26, 2.34, 4.62 mW | 3.22, 2.31, 4.78 mW |
+| top setup at SS, worst | +8.8 ps | +79.3 ps | +15.5 ps |
+| top hold, worst | +8.0 ps at FF | +4.6 ps at SS, +7.2 ps at FF | +2.6 ps at SS, +4.2 ps at FF |
+| clk_core skew at the flops, SS | 85.7 ps | 159.8 ps | 102.0 ps, `make check-skew` fails (limit 100) |
+| data slew at SS | 319.4 ps | 291.1 ps | 309.5 ps |
+| top IR drop, worst rail | 1.88% | 1.87% | 1.88% |
+| detailed routes of the top | 3 | 2 | 2 |
+| both levels to GDS | 241 min | 245 min | 211 min |
+| `make signoff` wall time | 371 min | not one run | 246 min, one run |
 
 ## Tools
 
