@@ -222,15 +222,16 @@ the top") gave these faults in the top's implementation plan.
        lines.
      - check-skew (records 44 and 46).
    * - H6
-     - The ECO stage legalizes the delay stages that its balance adds with
-       every other cell locked, and times them before their nets are routed.
-       In record 46 a new stage of clock_bin_5_2 stood 24.4 um and 25.9 um
-       from its neighbours, its two nets took about 50 ps, and that branch's
-       registers came 62.6 ps after sign-off's mean at SS. The port lines'
-       new stages stood 6 to 9 um off and came about 8 ps late, which left
-       the pass-through inputs +2.6 ps of hold at SS.
+     - The ECO stage's balance created its new delay stages outside the
+       region groups of the pass-through, and legalization keeps a cell out
+       of any region whose group it is not in. In record 46 a new stage of
+       clock_bin_5_2 stood 24.4 um and 25.9 um from its neighbours, its two
+       nets, which the balance had timed with no wire, took about 50 ps, and
+       that branch's registers came 62.6 ps after sign-off's mean at SS. The
+       port lines' new stages stood 6 to 9 um off and came about 8 ps late,
+       which left the pass-through inputs +2.6 ps of hold at SS.
      - serious
-     - Open. A new stage must stand by its line, or its nets must be timed
-       before the repairs. One way is a spare stage on every line from the
-       clock stage, so that the ECO stage only takes stages off.
+     - A new stage joins its root's region group. On record 46's extracted
+       route, in a session of its own, no new stage then stands more than
+       3.1 um from its neighbours. Not yet run in a build.
      - Sign-off check clocks, port_skew at SS, and check-skew (record 46).

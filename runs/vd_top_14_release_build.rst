@@ -149,11 +149,16 @@ the ECO's route the branch's registers came at 612.3 ps:
     28.2  609.1 ^ clkbuf_3_2__f_clock_bin_5_2_output/Y (BUFx12f_ASAP7_75t_L)
      3.2  612.3 ^ sbw_out_data[165]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
 
-The other stages of that line take 19 to 20 ps. The ECO stage locks every
-cell that it did not change before it legalizes, and the new stage found no
-free site by the root: it stands 24.4 um from the stage before it and
-25.9 um from the bin buffer. The two new nets, which the balance had timed
-with no wire, then carry about 50 ps. The port lines' new stages stand 6 to
+The other stages of that line take 19 to 20 ps. The root, clock_bin_5_2,
+stands in the east pass-through region and belongs to its group, but the new
+stage did not, and legalization keeps a cell out of any region whose group it
+is not in. It stands 24.4 um from the stage before it and 25.9 um from the
+bin buffer. The two new nets, which the balance had timed with no wire, then
+carry about 50 ps. Freeing the 2,274 locked cells within 3 um of the new
+stages, in a probe session on record 46's extracted route, left the stage
+where it was; joining it to the root's group brought every new stage within
+3.1 um of its neighbours. That change is committed after the build and has
+not run in one. The port lines' new stages stand 6 to
 9 um from their neighbours, and their branches came about 8 ps later than the
 balance read. That is why the pass-through inputs keep only +2.6 ps of hold
 at SS in sign-off (sbw_in_data[204] to u_passthru.west_data_q[204]) against
@@ -168,10 +173,9 @@ within the aim. We ran that version on record 46's extracted route in a
 session of its own: it takes the port lines to 15 stages and the port
 registers to 44.3 to 20.2 ps before the mean. It has not run in a build.
 
-The fix that the next build needs is in the balance, not in its margins: a
-new stage must stand by its line, or its wires must be timed before the
-repairs. The clock stage could give every line one spare stage, so that the
-ECO stage only takes stages off and places nothing.
+The balance still times a new stage's nets with no wire. With the stages
+by their lines that error is a few ps, against the 10.5 ps that the port aim
+leaves; the next build will show it.
 
 Figures against 1.0
 -------------------
@@ -236,7 +240,8 @@ What failed or went unchecked
 -----------------------------
 
 - The top fails sign-off on port skew at SS, and check-skew at SS, both by
-  the displaced stage of clock_bin_5_2.
+  the displaced stage of clock_bin_5_2. The fix (region group) and the
+  port-line step ran only in probe sessions on record 46's extracted route.
 - Hold at FF is +4.2 ps (target at least +8.0 ps) and data slew at SS
   309.5 ps (target at most 300 ps).
 - ``make signoff`` took over 4 h; the ECO's second detailed route (68 min)

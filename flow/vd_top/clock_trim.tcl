@@ -174,7 +174,10 @@ proc trim_target {branches} {
 
 # SET A LINE
 # Stages come off or go on at the root's end of the line. New stages stand at the
-# root and are legalised below.
+# root and are legalised below. A new stage joins the root's region group, since
+# legalization keeps a cell out of any region whose group it is not in. In record
+# 46 a sixth stage of clock_bin_5_2, outside the group of the east pass-through
+# region, stood 25 um from its line, and its two nets took about 50 ps.
 proc trim_line {branch stages} {
   set block [ord::get_db_block]
   set label [dict get $branch label]
@@ -195,6 +198,10 @@ proc trim_line {branch stages} {
     set inst [odb::dbInst_create $block $master clock_delay_${label}_$stage]
     $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
     $inst setPlacementStatus PLACED
+    set group [[$root getInst] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
     set output [odb::dbNet_create $block clock_delay_${label}_${stage}_output]
     $output setSigType CLOCK
     [$inst findITerm A] connect [$root getNet]

@@ -74,14 +74,16 @@ Open:
   paths are estimates, since their timing views are typical only.
 - Release 1.1 (section Release 1.1): its top fails sign-off on port skew at
   SS, by 0.125 ps (record 46). The ECO stage sets the clock tree's delay lines
-  again on the extracted route, but a stage that it adds is legalized with
-  every other cell locked, and one new stage of clock_bin_5_2 stood 25 um from
-  its line. Its two new nets, timed with no wire, took about 50 ps, and that
+  again on the extracted route, but it created its new stages outside the
+  pass-through's region groups, and legalization put one new stage of
+  clock_bin_5_2 25 um from its line. Its two new nets, timed with no wire, took about 50 ps, and that
   branch's registers came 62.6 ps after sign-off's mean. The same branch
   fails `make check-skew` at SS (102.0 ps, limit 100). The port lines' new
   stages came about 8 ps late in the same way, which leaves the pass-through
   inputs +2.6 ps of hold at SS. Hold at FF (+4.2 ps) and data slew at SS
-  (309.5 ps) miss the 1.1 targets.
+  (309.5 ps) miss the 1.1 targets. A new stage now joins its root's group;
+  on record 46's extracted route, in a session of its own, every new stage
+  then stands within 3.1 um of its line. No build has run with it.
 - `make views` fails on record 46: the top's SS Liberty lies up to 11.3 ps
   from the netlist at sbw_in_data[141] (tolerance 10 ps), optimistic on hold.
   The cause is not yet found.
