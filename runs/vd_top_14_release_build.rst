@@ -209,8 +209,9 @@ clock_* and clkbuf* and the clock gates; flops; the rest), skew from ``make
 check-skew``.
 
 The setup worst is again the input smp_first, now to u_smp_fifo.count_q[8]
-(+15.5 ps). The tree moved that FIFO's branches and the inputs took 6 ps
-more hold delay; we did not read the path further. The worst data slew is on
+(+15.5 ps). The ECO's balance took stages off the FIFO's clock gates (input
+gate 4 to 3, read gate 5 to 3), so its registers capture earlier, and the
+inputs carry 6 ps more hold delay. We did not read the path further. The worst data slew is on
 a placement buffer that the ECO's route moved, after the ECO had repaired
 slew with 20% to spare on the route stage's wires.
 
@@ -233,8 +234,8 @@ hold* instances                             988        1,330
 ==========================================  =========  =========
 
 The pass-through inputs took 368 buffers, against 17 in record 44, since the
-port branches now come about 20 ps later and the inputs carry the 6 ps of
-margin. The count stays within the target of 2,819.
+port registers now come 17 ps (FF) to 39 ps (SS) later against the mean and
+the inputs carry the 6 ps of margin. The count stays within the target of 2,819.
 
 What failed or went unchecked
 -----------------------------
