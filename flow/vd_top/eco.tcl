@@ -23,6 +23,55 @@ foreach net [$db_block getNets] {
   }
 }
 
+# SLEW ON THE EXTRACTED WIRES
+# repair_design times the nets that it edits on wire load models, with no wire. On
+# record 46's route it left 39 data drivers above 80% of the slew limit on the
+# extracted parasitics, among them place4581/Y at 276.7 ps, which the ECO's route
+# took to 309.5 ps. Each such driver takes the smallest larger master of its family
+# that brings it under the ceiling. Registers keep their masters.
+proc upsize_slow_drivers {ceiling} {
+  set masters [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp {^(.+?)x\d+f?_ASAP7_75t_L$} $name -> family] && ![string match *xp* $name] && ![string match *x1p* $name]} {
+        dict lappend masters $family [list [expr {[$master getWidth] * [$master getHeight]}] $name]
+      }
+    }
+  }
+  set upsized 0
+  set left 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || ![regexp {^(.+?)x\d+f?_ASAP7_75t_L$} [$master getName] -> family]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[llength [get_property $pin clocks]]} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $ceiling} continue
+      set area [expr {[$master getWidth] * [$master getHeight]}]
+      set original [$master getName]
+      foreach candidate [lsort -real -index 0 [dict get $masters $family]] {
+        lassign $candidate candidate_area candidate_name
+        if {$candidate_area <= $area} continue
+        replace_cell [$inst getName] $candidate_name
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $ceiling} break
+      }
+      if {$slew <= $ceiling} {
+        incr upsized
+      } else {
+        incr left
+        replace_cell [$inst getName] $original
+        puts "eco: [$inst getName] left at [format %.1f $slew] ps of slew"
+      }
+    }
+  }
+  puts "eco: $upsized drivers upsized for slew, $left left above $ceiling ps"
+}
+
 # CLOCK BRANCHES ON THE ROUTED WIRES
 source flow/vd_top/clock_trim.tcl
 
@@ -31,11 +80,25 @@ source flow/vd_top/clock_trim.tcl
 # limit, since extraction read a net of 68 loads 11% slower than the estimate, and
 # sign-off's data slew target for the top is 300 ps of the kit's 320. Hold keeps
 # eco_hold_margin beyond the SDC's 10 ps, which covers what the route below moves.
+# Record 46 read FF hold 5.8 ps below this stage's figure after the route, at an
+# SRAM's write data, so every path but the scan shift hops keeps 16 ps. The hops
+# lie on one clock branch and moved less: shift mode's worst hold there was the
+# func mode's. Giving them 16 ps as well took 1,800 more buffers in a probe on
+# record 46's route. They are repaired last, since the data pass makes some of
+# their drivers faster.
 set eco_hold_margin 10
+set eco_data_hold_margin 16
+set slew_ceiling 256
 repair_design -slew_margin 20 -cap_margin 20
+upsize_slow_drivers $slew_ceiling
 report_worst_slack -min -digits 1
+set scan_inputs [get_pins */SI]
+set_false_path -hold -to $scan_inputs
+repair_timing -hold -hold_margin $eco_data_hold_margin -allow_setup_violations
+unset_path_exceptions -hold -to $scan_inputs
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin 0 -repair_tns 100
+upsize_slow_drivers $slew_ceiling
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
