@@ -235,3 +235,55 @@ the top") gave these faults in the top's implementation plan.
        route, in a session of its own, no new stage then stands more than
        3.1 um from its neighbours. Not yet run in a build.
      - Sign-off check clocks, port_skew at SS, and check-skew (record 46).
+   * - H7
+     - The ECO stage repairs slew on the extracted parasitics, but
+       repair_design times the nets that it edits on wire load models, with
+       no wire, and leaves the rest as it found them. On record 46's route it
+       left 39 data drivers above 80% of the slew limit, among them
+       place4581/Y at 276.7 ps, which the ECO's route took to 309.5 ps.
+     - minor
+     - After repair_design, and again after the setup repair, the ECO stage
+       gives every data driver above 256 ps at SS the smallest larger master
+       of its family that brings it under. Registers keep their masters. In
+       a probe session on record 46's route, 38 drivers took a larger master
+       and none was left above 256 ps. Record 48's drivers all stood under
+       its worst data slew, 306.7 ps at SS at a load pin (_20559_/A1).
+     - Sign-off check electrical, max slew at SS (record 48).
+   * - H8
+     - The placer is free to put an input's port buffer anywhere between the
+       pin and the register, and put that of sbw_in_data[141] 84 um from its
+       pin. A Liberty view sees such a pin as one lumped capacitance, so the
+       top's SS view came 11.3 ps (record 46) and 10.6 ps (record 48)
+       optimistic on hold there against the netlist, beyond the 10 ps that
+       ``make views`` allows. The SoC's driver also sees the wire.
+     - minor
+     - Placement puts every port buffer at its pin before legalization. In
+       a probe session on record 46's floorplan, two port nets (the clock
+       inputs) stayed over 20 um, against 73, with the same worst setup
+       (+8.9 ps) and global-route overflow (none). Not yet in the flow.
+     - ``make views`` (records 46 and 48).
+   * - H9
+     - Hold buffers placed by the tree and route stages stay when the ECO
+       stage's balance moves the clocks that made them needed. On record
+       46's final database 132 of the 1,330 hold buffers carry 30 ps or more
+       of hold slack. The input smp_first passes nine in series, ahead of its
+       fan-out, and keeps +50.2 ps of hold at FF, while its setup path to the
+       sample FIFO's count is the top's worst (+15.5 ps at SS).
+     - minor
+     - None yet. The ECO stage could take off the hold buffers whose paths
+       keep the margin without them, before its own repair.
+     - ``make hold-buffers``; sign-off check timing, setup at SS.
+   * - H10
+     - The ECO stage repairs slew on the route before its own and then
+       routes every net again. In record 48 that route took the far end of
+       net8432, a BUFx24 driving the scan enable of 80 output-buffer
+       registers over 25.6 um, from 1,637 to 2,595 ohm, and 12 of its pins
+       came to 326.9 ps at FF, over the 320 ps limit, where record 46's
+       route of the same net gave 203 ps. A net bound by its wire has no
+       margin for a new route.
+     - serious
+     - None in the flow yet. A stage after the ECO's route that gives the
+       slow loads a buffer of their own and routes only the changed nets
+       left 317 spacing violations on M1 and M2 after two iterations, beside
+       the new cells, whose neighbours' wires it kept (record 49).
+     - Sign-off check electrical, max slew at FF (record 48).

@@ -428,16 +428,20 @@ neighbor tiles 0 and 1, FF   45.3 ps      50 ps     record 39
 Open items:
 
 - The figures above are release 1.0's. The flow has changed since (run
-  records "Hold buffer recovery at the top" and "Release 1.1 build, second
+  records "Hold buffer recovery at the top" and "Release 1.1 build, third
   attempt"): the pass-through's first stage takes its clock ahead of the
   other top registers, the top's scan chains follow the clock branches, each
   column of tiles has two trunk leaves, the ECO stage sets the clock tree's
-  delay lines again on the extracted route, and the swap and closure stages
-  are gone. Both builds on that flow fail the top's sign-off on port skew
-  (records 44 and 46), so no release stands on it yet.
-- From an empty build folder the layouts take 211 min to the top's GDS
-  (record 46). Each level's sign-off takes 14 to 24 min a run,
-  and a release needs two runs a level.
+  delay lines again on the extracted route and repairs with more hold margin,
+  and the swap and closure stages are gone. The three builds on that flow
+  fail the top's sign-off (records 44 and 46 on port skew, record 48 on slew
+  at FF at one scan enable net), so no release stands on it yet.
+- From an empty build folder the layouts take 165 min to the top's GDS and
+  ``make signoff`` 208 min (record 48). Each level's sign-off takes 10 to 22
+  min a run, and a release needs two runs a level.
+- The top's SS Liberty is 10.6 ps optimistic on hold at sbw_in_data[141],
+  whose port buffer stands 84 um from the pin (record 48). The SoC should
+  allow that much at this input until the view is written again.
 - The top's flow and sign-off read the tile's hand-off Liberty. The figures
   above were made on the flow's former tile Liberty, which was up to 46 ps
   optimistic on hold at the tile's ports.

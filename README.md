@@ -72,33 +72,29 @@ Open:
   from smp_first), its hold at FF +8.0 ps, its VSS drop 1.88% of 2.0%, the
   tile's setup +1.5 ps, and ld_data[38]'s data slew 319.4 ps of 320 ps. SRAM
   paths are estimates, since their timing views are typical only.
-- Release 1.1 (section Release 1.1): its top fails sign-off on port skew at
-  SS, by 0.125 ps (record 46). The ECO stage sets the clock tree's delay lines
-  again on the extracted route, but it created its new stages outside the
-  pass-through's region groups, and legalization put one new stage of
-  clock_bin_5_2 25 um from its line. Its two new nets, timed with no wire, took about 50 ps, and that
-  branch's registers came 62.6 ps after sign-off's mean. The same branch
-  fails `make check-skew` at SS (102.0 ps, limit 100). The port lines' new
-  stages came about 8 ps late in the same way, which leaves the pass-through
-  inputs +2.6 ps of hold at SS. Hold at FF (+4.2 ps) and data slew at SS
-  (309.5 ps) miss the 1.1 targets. A new stage now joins its root's group;
-  on record 46's extracted route, in a session of its own, every new stage
-  then stands within 3.1 um of its line. No build has run with it.
-- `make views` fails on record 46: the top's SS Liberty lies up to 11.3 ps
-  from the netlist at sbw_in_data[141] (tolerance 10 ps), optimistic on hold.
-  The cause is not yet found.
+- Release 1.1 (section Release 1.1): its third build (record 48, ffba6fa)
+  passes port skew and check-skew (72.2 ps at SS), holds +9.1 ps at FF and
+  ran `make signoff` in 208 min, but its top fails sign-off on slew at FF:
+  the ECO stage's full route took the far end of net8432, the scan enable of
+  80 output-buffer registers, from 1.6 to 2.6 kohm, and 12 of its pins came
+  to 326.9 ps (limit 320). Data slew at SS is 306.7 ps, over the 300 ps
+  target. The ECO stage repairs slew on the route before its own, and no
+  stage yet mends what that route moves (section Release 1.1).
+- `make views` fails on records 46 and 48: the top's SS Liberty lies 11.3
+  and 10.6 ps from the netlist at sbw_in_data[141] (tolerance 10 ps),
+  optimistic on hold. Its port buffer stands 84 um from the pin, and the view sees the
+  pin as one lumped capacitance. Placing port buffers at their pins cured
+  the wire in a probe of the placement stage; it is not in the flow.
 - The 1.0 layout's final database was not rebuilt, so its 5,639 hold buffers
   are counted but not classed.
-- The top is still detail-routed twice. The router, in the ECO's session,
-  routes every guided net again, and with the other nets' wires kept it
-  stops with DRT-1231 at an untouched flop's SI pin (record 42 and the probe
-  in record 44), so the ECO stage routes every signal net again on its guides
-  (68 min in record 46). `make signoff` took 246 min in record 46, 6 min
-  above the 4 h aim.
-- The port lines' stage step in the ECO stage's balance was counted at SS
-  only, and record 46's lines stopped one stage short of the 52 ps aim. The
-  step is now one stage at a time; that version ran on record 46's extracted
-  route in a session of its own, not in a build.
+- The top is still detail-routed twice. The router routes again every net
+  that keeps a guide, and with the other nets' wires kept and their guides
+  cleared its workers still visit every tile, at the full route's pace (run
+  record `runs/vd_top_15_release_build.rst`), so the ECO stage routes every
+  signal net again (53 min in record 48).
+- Nine hold buffers that the tree stage put on the input smp_first, ahead of
+  its fan-out, stay after the ECO's balance made them spare (+50.2 ps of
+  hold at FF in record 46), and its setup path is the top's worst.
 - Mutant survivors that no port-level test reaches: the FIFO's write clock
   edge and one engine's issue flag (`runs/bench_mutants.rst`).
 
@@ -138,33 +134,32 @@ documents.
 ## Release 1.1 (not signed off)
 
 Release 1.1 is to recover the top's hold buffers, route the top once and sign
-it off on the tile's hand-off Liberty. Two builds from an empty build folder
-have run. The first (records 43 and 44, run record
-`runs/vd_top_13_release_build.rst`, layout of 62caf8d) failed the top's port
-skew on the early side. The second ran `make signoff` on e91da02 without a
-break (records 45 and 46, run record `runs/vd_top_14_release_build.rst`). The
-tile says SIGNOFF PASS with and without `--release`. The top says SIGNOFF FAIL
-on port skew at SS, now on the late side (section Status), so 1.0 stays the
-release.
+it off on the tile's hand-off Liberty. Three builds from an empty build folder
+have run (run records `runs/vd_top_13_release_build.rst`,
+`runs/vd_top_14_release_build.rst` and `runs/vd_top_15_release_build.rst`).
+The third ran `make signoff` on ffba6fa without a break (records 47 and 48).
+The tile says SIGNOFF PASS with and without `--release`. The top says SIGNOFF
+FAIL on slew at FF (section Status), so 1.0 stays the release.
 
-| Figure | 1.0 (03b4638, record 39) | first 1.1 build (record 44) | second 1.1 build (e91da02, record 46) |
-|---|---|---|---|
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, clocks | SIGNOFF FAIL, clocks |
-| port skew, clk_core SS (limit 62.5 ps) | 26.4 ps | 71.6 ps, early | 62.6 ps, late |
-| hold buffers, tree stage | 4,510 (record 40) | 681 | 988 |
-| hold buffers, final database | 5,639 | 907 | 1,330 |
-| top cells, no decaps | 29,635 | 24,805 | 25,177 |
-| top standard-cell area | 3,827.2 um2 | 3,461.5 um2 | 3,482.9 um2 |
-| workload power at TT, with the tiles | 122.8 mW | 121.9 mW | 122.0 mW |
-| top clock, sequential, combinational power | not recorded | 3.26, 2.34, 4.62 mW | 3.22, 2.31, 4.78 mW |
-| top setup at SS, worst | +8.8 ps | +79.3 ps | +15.5 ps |
-| top hold, worst | +8.0 ps at FF | +4.6 ps at SS, +7.2 ps at FF | +2.6 ps at SS, +4.2 ps at FF |
-| clk_core skew at the flops, SS | 85.7 ps | 159.8 ps | 102.0 ps, `make check-skew` fails (limit 100) |
-| data slew at SS | 319.4 ps | 291.1 ps | 309.5 ps |
-| top IR drop, worst rail | 1.88% | 1.87% | 1.88% |
-| detailed routes of the top | 3 | 2 | 2 |
-| both levels to GDS | 241 min | 245 min | 211 min |
-| `make signoff` wall time | 371 min | not one run | 246 min, one run |
+| Figure | 1.0 (03b4638, record 39) | first build (record 44) | second build (e91da02, record 46) | third build (ffba6fa, record 48) |
+|---|---|---|---|---|
+| top sign-off | SIGNOFF PASS | FAIL, clocks | FAIL, clocks | FAIL, electrical (slew at FF) |
+| port skew, clk_core SS (limit 62.5 ps) | 26.4 ps | 71.6 ps, early | 62.6 ps, late | 28.0 ps (FF 44.8 ps) |
+| hold buffers, tree stage | 4,510 (record 40) | 681 | 988 | 988 |
+| hold buffers, final database | 5,639 | 907 | 1,330 | 1,836 |
+| top cells, no decaps | 29,635 | 24,805 | 25,177 | 25,685 |
+| top standard-cell area | 3,827.2 um2 | 3,461.5 um2 | 3,482.9 um2 | 3,520.5 um2 |
+| workload power at TT, with the tiles | 122.8 mW | 121.9 mW | 122.0 mW | 122.1 mW |
+| top clock, sequential, combinational power | not recorded | 3.26, 2.34, 4.62 mW | 3.22, 2.31, 4.78 mW | 3.22, 2.30, 4.89 mW |
+| top setup at SS, worst | +8.8 ps | +79.3 ps | +15.5 ps | +15.3 ps |
+| top hold, worst | +8.0 ps at FF | +4.6 ps at SS, +7.2 ps at FF | +2.6 ps at SS, +4.2 ps at FF | +22.7 ps at SS, +9.1 ps at FF |
+| clk_core skew at the flops, SS | 85.7 ps | 159.8 ps | 102.0 ps, `make check-skew` fails (limit 100) | 72.2 ps |
+| data slew at SS | 319.4 ps | 291.1 ps | 309.5 ps | 306.7 ps (FF 326.9 ps, over the limit) |
+| top IR drop, worst rail | 1.88% | 1.87% | 1.88% | 1.88% |
+| detailed routes of the top | 3 | 2 | 2 | 2 |
+| both levels to GDS | 241 min | 245 min | 211 min | 165 min |
+| `make signoff` wall time | 371 min | not one run | 246 min, one run | 208 min, one run |
+| `make views` | pass | pass | FAIL, sbw_in_data[141] | FAIL, sbw_in_data[141] |
 
 ## Tools
 
