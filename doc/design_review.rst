@@ -257,10 +257,11 @@ the top") gave these faults in the top's implementation plan.
        optimistic on hold there against the netlist, beyond the 10 ps that
        ``make views`` allows. The SoC's driver also sees the wire.
      - minor
-     - Placement puts every port buffer at its pin before legalization. In
-       a probe session on record 46's floorplan, two port nets (the clock
+     - The top's placement puts every port buffer at its pin before
+       legalization (place_port_buffers_at_pins). In a session of the
+       placement stage on record 46's floorplan, two port nets (the clock
        inputs) stayed over 20 um, against 73, with the same worst setup
-       (+8.9 ps) and global-route overflow (none). Not yet in the flow.
+       (+8.9 ps) and no global-route overflow. Not yet run in a build.
      - ``make views`` (records 46 and 48).
    * - H9
      - Hold buffers placed by the tree and route stages stay when the ECO

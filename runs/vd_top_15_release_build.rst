@@ -254,7 +254,8 @@ sbw_in_data[141] (11.3 ps in record 46). A probe session of the placement
 stage on record 46's floorplan, with every port buffer moved to its pin
 before legalization, left two port nets over 20 um (the clock inputs)
 against 73, with the same worst setup (+8.9 ps) and no global-route
-overflow. That change is not in the flow (review finding H8).
+overflow. The change is in the top's placement stage since the commit
+after this record, and no build has run with it (review finding H8).
 
 Routing the ECO's edits alone
 -----------------------------
@@ -277,6 +278,7 @@ What failed or went unchecked
   317 spacing errors and was stopped.
 - Data slew at SS is 306.7 ps, over the 300 ps target.
 - ``make views`` fails at sbw_in_data[141] of the top's SS Liberty (H8).
+  The placement fix ran only in a session of the placement stage.
 - The top is still detail-routed twice (53 min for the ECO's route).
 - 1.0's final database was not rebuilt, and its 5,639 hold buffers were not
   classed.

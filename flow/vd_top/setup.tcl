@@ -51,6 +51,7 @@ proc routing_layers {} {
 set place_density 0.60
 set place_repair_timing 1
 set place_max_displacement {80 80}  ;# um, buffers on wires that cross a tile must reach a channel
+set place_port_buffers_at_pins 1
 
 # ROUTE
 # Hold is repaired at both corners with this margin (ps) beyond the SDC's 10 ps. On

@@ -83,8 +83,9 @@ Open:
 - `make views` fails on records 46 and 48: the top's SS Liberty lies 11.3
   and 10.6 ps from the netlist at sbw_in_data[141] (tolerance 10 ps),
   optimistic on hold. Its port buffer stands 84 um from the pin, and the view sees the
-  pin as one lumped capacitance. Placing port buffers at their pins cured
-  the wire in a probe of the placement stage; it is not in the flow.
+  pin as one lumped capacitance. The top's placement now puts every port
+  buffer at its pin, which cured the wire in a session of the placement
+  stage. No build has run with it.
 - The 1.0 layout's final database was not rebuilt, so its 5,639 hold buffers
   are counted but not classed.
 - The top is still detail-routed twice. The router routes again every net
