@@ -152,9 +152,8 @@ is review finding H10.
 Slew after the ECO's route
 --------------------------
 
-Record 49 tried the fix that the brief asks for, an ECO on the routed
-database, in a copy of record 48's build folder. It ran by hand, not by make,
-and its script is not in the flow. The session read record 48's ECO database
+Record 49 tried an ECO on the routed database, in a copy of record 48's
+build folder. It ran by hand, not by make, and its script is not in the flow. The session read record 48's ECO database
 with its own extraction, gave each data net whose loads stood over 295 ps the
 buffer that H10 describes (a BUFx12f among the slow loads, taking every load
 within 10 um of their centre), locked every other cell for legalization, and
