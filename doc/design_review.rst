@@ -233,8 +233,11 @@ the top") gave these faults in the top's implementation plan.
      - serious
      - A new stage joins its root's region group. On record 46's extracted
        route, in a session of its own, no new stage then stands more than
-       3.1 um from its neighbours. Not yet run in a build.
-     - Sign-off check clocks, port_skew at SS, and check-skew (record 46).
+       3.1 um from its neighbours. In record 48 the port registers stand
+       28.0 ps (SS) and 44.8 ps (FF) from the mean, and check-skew reads
+       72.2 ps at SS.
+     - Sign-off check clocks, port_skew at SS, and check-skew (records 46
+       and 48).
    * - H7
      - The ECO stage repairs slew on the extracted parasitics, but
        repair_design times the nets that it edits on wire load models, with
@@ -272,8 +275,10 @@ the top") gave these faults in the top's implementation plan.
        sample FIFO's count is the top's worst (+15.5 ps at SS).
      - minor
      - None yet. The ECO stage could take off the hold buffers whose paths
-       keep the margin without them, before its own repair.
-     - ``make hold-buffers``; sign-off check timing, setup at SS.
+       keep the margin without them, before its own repair. In a probe,
+       remove_buffers inside the ECO's incremental global route stopped with
+       GRT-0703.
+     - ``make hold-buffers``; sign-off check slack, setup at SS.
    * - H10
      - The ECO stage repairs slew on the route before its own and then
        routes every net again. In record 48 that route took the far end of
