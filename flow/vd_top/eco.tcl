@@ -24,11 +24,27 @@ foreach net [$db_block getNets] {
 }
 
 # SLEW ON THE EXTRACTED WIRES
+# A net is judged by its slowest standard-cell pin at either corner, since its far
+# loads can be much slower than its driver. On record 48's route _16924_ read
+# 239.5 ps at its BUFx2 and 304.0 ps at a load 97 um away, and neither repair_design
+# nor a check of the driver's pin saw it. Pins of macros and hardened blocks carry
+# no slew limit and are left out.
+proc net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![string match *_ASAP7_75t_* [[[$iterm getInst] getMaster] getName]]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
 # repair_design times the nets that it edits on wire load models, with no wire. On
 # record 46's route it left 39 data drivers above 80% of the slew limit on the
 # extracted parasitics, among them place4581/Y at 276.7 ps, which the ECO's route
 # took to 309.5 ps. Each such driver takes the smallest larger master of its family
-# that brings it under the ceiling. Registers keep their masters.
+# that brings its net under the ceiling, or else the fastest. Registers keep their
+# masters.
 proc upsize_slow_drivers {ceiling} {
   set masters [dict create]
   foreach lib [[ord::get_db] getLibs] {
@@ -49,27 +65,90 @@ proc upsize_slow_drivers {ceiling} {
       if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       if {[llength [get_property $pin clocks]]} continue
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set slew [net_slew $net]
       if {$slew <= $ceiling} continue
       set area [expr {[$master getWidth] * [$master getHeight]}]
-      set original [$master getName]
+      set best [list $slew [$master getName]]
       foreach candidate [lsort -real -index 0 [dict get $masters $family]] {
         lassign $candidate candidate_area candidate_name
         if {$candidate_area <= $area} continue
         replace_cell [$inst getName] $candidate_name
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set slew [net_slew $net]
+        if {$slew < [lindex $best 0]} {
+          set best [list $slew $candidate_name]
+        }
         if {$slew <= $ceiling} break
       }
+      lassign $best slew name
+      replace_cell [$inst getName] $name
       if {$slew <= $ceiling} {
         incr upsized
       } else {
         incr left
-        replace_cell [$inst getName] $original
-        puts "eco: [$inst getName] left at [format %.1f $slew] ps of slew"
+        puts "eco: [$net getName] left at [format %.1f $slew] ps of slew behind $name"
       }
     }
   }
   puts "eco: $upsized drivers upsized for slew, $left left above $ceiling ps"
+}
+
+# A slow net with many loads is bound by its wire. Its standard-cell loads are halved
+# across the longer side of their box until no group has more than group_size, and
+# each group gets a buffer at its centre. This comes before repair_design, which
+# times without wire: in record 48 it took 13 of the 93 scan enable loads of net6398
+# off its BUFx24 and left 80 behind a new BUFx24, which sign-off read at 326.9 ps at
+# FF.
+proc load_groups {loads group_size} {
+  if {[llength $loads] <= $group_size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $group_size] \
+    [load_groups [lrange $sorted $half end] $group_size]]
+}
+
+proc split_wire_bound_nets {ceiling group_size buffer_cell} {
+  set split {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set driven 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driven [expr {[string match *_ASAP7_75t_* $master] && ![string match TIE* $master]}]
+      } elseif {[string match *_ASAP7_75t_* $master]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[llength [get_property $pin clocks]] == 0} {
+          lassign [$iterm getAvgXY] found x y
+          lappend loads [list $x $y $pin]
+        }
+      }
+    }
+    if {$driven && [llength $loads] > $group_size && [net_slew $net] > $ceiling} {
+      lappend split [list $net $loads]
+    }
+  }
+  set buffers 0
+  foreach entry $split {
+    lassign $entry net loads
+    set name [$net getName]
+    puts "eco: $name split at [format %.1f [net_slew $net]] ps of slew, [llength $loads] loads"
+    foreach group [load_groups $loads $group_size] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set pins [lmap load $group {lindex $load 2}]
+      incr buffers
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $pins 0]] \
+        -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name wire_split_buffer_$buffers -net_name wire_split_net_$buffers
+    }
+  }
+  puts "eco: [llength $split] wire-bound nets split behind $buffers buffers"
 }
 
 # CLOCK BRANCHES ON THE ROUTED WIRES
@@ -89,6 +168,9 @@ source flow/vd_top/clock_trim.tcl
 set eco_hold_margin 10
 set eco_data_hold_margin 16
 set slew_ceiling 256
+# Groups of at most 24 loads take a quarter of net6398's each.
+set split_group_size 24
+split_wire_bound_nets $slew_ceiling $split_group_size BUFx12f_ASAP7_75t_L
 repair_design -slew_margin 20 -cap_margin 20
 upsize_slow_drivers $slew_ceiling
 report_worst_slack -min -digits 1
