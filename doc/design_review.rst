@@ -243,15 +243,19 @@ the top") gave these faults in the top's implementation plan.
        repair_design times the nets that it edits on wire load models, with
        no wire, and leaves the rest as it found them. On record 46's route it
        left 39 data drivers above 80% of the slew limit, among them
-       place4581/Y at 276.7 ps, which the ECO's route took to 309.5 ps.
+       place4581/Y at 276.7 ps, which the ECO's route took to 309.5 ps. A
+       driver's own pin also hides its far loads: on record 48's route
+       _16924_ read 239.5 ps at its BUFx2 and 304.0 ps at a load 97 um away,
+       and sign-off read 306.7 ps there at SS.
      - minor
      - After repair_design, and again after the setup repair, the ECO stage
-       gives every data driver above 256 ps at SS the smallest larger master
-       of its family that brings it under. Registers keep their masters. In
-       a probe session on record 46's route, 38 drivers took a larger master
-       and none was left above 256 ps. Record 48's drivers all stood under
-       its worst data slew, 306.7 ps at SS at a load pin (_20559_/A1).
-     - Sign-off check electrical, max slew at SS (record 48).
+       judges each data net by its slowest standard-cell pin at SS or FF.
+       A driver whose net stands above 256 ps takes the smallest larger
+       master of its family that brings the net under, or else the fastest.
+       Registers keep their masters. In record 51, 39 drivers took a larger
+       master and three nets stayed above 256 ps, and sign-off's worst data
+       slew is 288.5 ps at SS (ld_data[43] D) and 240.6 ps at FF.
+     - Sign-off check electrical, max slew at SS and FF (records 48 and 51).
    * - H8
      - The placer is free to put an input's port buffer anywhere between the
        pin and the register, and put that of sbw_in_data[141] 84 um from its
@@ -264,8 +268,9 @@ the top") gave these faults in the top's implementation plan.
        legalization (place_port_buffers_at_pins). In a session of the
        placement stage on record 46's floorplan, two port nets (the clock
        inputs) stayed over 20 um, against 73, with the same worst setup
-       (+8.9 ps) and no global-route overflow. Not yet run in a build.
-     - ``make views`` (records 46 and 48).
+       (+8.9 ps) and no global-route overflow. In record 51 it moved 673
+       port buffers, and ``make views`` read back with no finding.
+     - ``make views`` (records 46, 48 and 51).
    * - H9
      - Hold buffers placed by the tree and route stages stay when the ECO
        stage's balance moves the clocks that made them needed. On record
@@ -277,19 +282,25 @@ the top") gave these faults in the top's implementation plan.
      - None yet. The ECO stage could take off the hold buffers whose paths
        keep the margin without them, before its own repair. In a probe,
        remove_buffers inside the ECO's incremental global route stopped with
-       GRT-0703.
+       GRT-0703. Without the incremental route, in a probe session on record
+       51's route, removing the 30 hold buffers with 46 ps or more of hold
+       slack after the balance took smp_first from +17.3 to +43.7 ps of
+       setup at SS in the stage's own timing, and the stage ended with 25
+       hold buffers fewer. The route of those edits is the open part.
      - ``make hold-buffers``; sign-off check slack, setup at SS.
    * - H10
-     - The ECO stage repairs slew on the route before its own and then
-       routes every net again. In record 48 that route took the far end of
-       net8432, a BUFx24 driving the scan enable of 80 output-buffer
-       registers over 25.6 um, from 1,637 to 2,595 ohm, and 12 of its pins
-       came to 326.9 ps at FF, over the 320 ps limit, where record 46's
-       route of the same net gave 203 ps. A net bound by its wire has no
-       margin for a new route.
+     - On record 48's route net6398, a BUFx24 driving 93 scan enable
+       loads, read 312.6 ps at FF. The ECO stage's repair_design, timing
+       without wire, took 13 of its loads off and left the other 80 behind
+       a new BUFx24 (net8432, 25.6 um). After the ECO's route 12 of those
+       pins came to 326.9 ps at FF, over the 320 ps limit.
      - serious
-     - None in the flow yet. A stage after the ECO's route that gives the
-       slow loads a buffer of their own and routes only the changed nets
-       left 317 spacing violations on M1 and M2 after two iterations, beside
-       the new cells, whose neighbours' wires it kept (record 49).
-     - Sign-off check electrical, max slew at FF (record 48).
+     - Ahead of repair_design the ECO stage splits every data net of more
+       than 24 standard-cell loads whose slowest pin stands above 256 ps.
+       Its loads are halved across the longer side of their box until no
+       group has more than 24, and each group gets a BUFx12f at its centre.
+       In record 51 this split six nets behind 20 buffers, among them
+       net6398 at 341.4 ps, and the top passes sign-off's slew check at FF.
+       A stage after the ECO's route that buffered the slow loads and kept
+       the neighbours' wires did not route clean (record 49).
+     - Sign-off check electrical, max slew at FF (records 48, 49 and 51).

@@ -76,14 +76,14 @@ Figures of the signed-off layouts:
 ===========================  ==================  ==================  ============
 Figure                       vd_tile             vd_top              Records
 ===========================  ==================  ==================  ============
-die (um)                     79.596 x 62.640     369.684 x 172.530   36, 39
-core (um)                    77.436 x 60.480     365.364 x 168.210   36, 39
-cells, own level             23,353              29,635              36, 39
-utilization                  63.1% of its core   53.3% flat          36, 39
-worst setup, func SS         +1.5 ps             +8.8 ps             36, 39
-worst hold, func FF          +9.0 ps             +8.0 ps             36, 39
-clock-pin slew at TT         41.1 ps (limit 60)  41.2 ps (limit 60)  36, 39
-power, workload at TT        5.94 mW             122.8 mW, tiles     36, 39
+die (um)                     79.596 x 62.640     369.684 x 172.530   50, 51
+core (um)                    77.436 x 60.480     365.364 x 168.210   50, 51
+cells, own level             23,353              25,565              50, 51
+utilization                  63.1% of its core   52.8% flat          50, 51
+worst setup, func SS         +1.5 ps             +22.6 ps            50, 51
+worst hold, func FF          +9.0 ps             +8.0 ps             50, 51
+clock-pin slew at TT         41.1 ps (limit 60)  48.6 ps (limit 60)  50, 51
+power, workload at TT        5.94 mW             122.1 mW, tiles     50, 51
                                                  included
 ===========================  ==================  ==================  ============
 
@@ -204,8 +204,8 @@ The 3% static drop is shared out between the levels:
 =========  ======  ========  ========  ============================================
 Level      Share   VDD       VSS       Run
 =========  ======  ========  ========  ============================================
-vd_tile    1.0%    0.15%     0.12%     record 36
-vd_top     2.0%    1.00%     1.88%     record 39
+vd_tile    1.0%    0.15%     0.12%     record 50
+vd_top     2.0%    1.00%     1.88%     record 51
 sum        3.0%    1.15%     2.00%     .
 =========  ======  ========  ========  ============================================
 
@@ -222,15 +222,15 @@ the ports, which sign-off measures at every corner:
 Clock          func      shift  Mean arrival,          Port registers from the  Limit,   Run
                                 SS / TT / FF (ps)      mean, SS / TT / FF (ps)  func
 =============  ========  =====  =====================  =======================  =======  =========
-clk_core       1,250 ps  10 ns  505.2 / 388.6 / 322.5  26.4 / 23.7 / 22.9       62.5 ps  record 39
-clk_ring       10 ns     10 ns  148.8 / 109.9 / 88.4   7.7 / 5.4 / 4.7          500 ps   record 39
+clk_core       1,250 ps  10 ns  505.7 / 386.7 / 318.4  40.1 / 44.9 / 49.3       62.5 ps  record 51
+clk_ring       10 ns     10 ns  148.7 / 109.7 / 87.8   8.5 / 5.5 / 4.1          500 ps   record 51
 tile clk_core  1,250 ps  10 ns  148.6 / 109.5 / 87.5   10.6 / 8.5 / 8.3         62.5 ps  record 36
 =============  ========  =====  =====================  =======================  =======  =========
 
 Sign-off takes the mean at the port register nearest to it and counts a max
 budget from that register's late arrival and a min budget from its early one.
-In the standalone SDC of record 39 at SS these are 543.0 and 467.0 ps for
-clk_core and 162.6 and 135.1 ps for clk_ring.
+In the standalone SDC of record 51 at SS these are 542.9 and 468.6 ps for
+clk_core and 162.0 and 135.6 ps for clk_ring.
 
 The SoC must deliver the edge to its own interface registers at the mean
 arrival of the corner. Any skew that it adds between its registers and that
@@ -238,8 +238,8 @@ time comes out of its own share of the port budget (section Port budgets), and
 for hold its data must not change before that time.
 
 Of the 100 ps limit across the hierarchy, the clk_core flops of the top and the
-tiles take 85.7 ps at SS (509.4 to 595.1 ps after the clk_core pin) and 70.2 ps
-at FF (check-skew, record 39). With 14.3 ps left at SS, the SoC cannot count
+tiles take 89.4 ps at SS (497.2 to 586.6 ps after the clk_core pin) and 82.6 ps
+at FF (check-skew, record 51). With 10.6 ps left at SS, the SoC cannot count
 its own interface registers under the same limit.
 
 Resets
@@ -293,9 +293,9 @@ test_mode        .                                            .           held a
 resets           rst_core_n, rst_ring_n                       async       section Resets  section Resets
 ===============  ===========================================  ==========  ==============  ==============
 
-All port paths pass in every mode and corner of record 39. The top's worst
-setup path, +8.8 ps at func SS, is one of them: smp_first to the FIFO's ready
-register.
+All port paths pass in every mode and corner of record 51. The top's worst
+setup path, +22.6 ps at func SS, is one of them: smp_first to the FIFO's
+count register.
 
 scan_en is held by case analysis in both modes, so no sign-off mode times it.
 It changes only around a shift at 100 MHz. The flow buffers its net so that it
@@ -334,8 +334,8 @@ last word after the smp_last edge      278 to 281 cycles   300       bench, Schl
                                                                      section Traceback
 output under random stalls and gaps    equal to the model  bit for   bench ``test=stalls``, 3eb05cb
                                                            bit
-stall_q to the 93 gate enables of      +279.8 ps setup SS  0         check-timing, record 39
-each tile, 37 top gates and the 14     +155.0 ps hold FF
+stall_q to the 93 gate enables of      +152.8 ps setup SS  0         check-timing, record 51
+each tile, 37 top gates and the 14     +133.0 ps hold FF
 macro enables, flat
 =====================================  ==================  ========  ==================================
 
@@ -417,34 +417,29 @@ Thin margins:
 ===========================  ===========  ========  ==========
 Margin                       Figure       Limit     Run
 ===========================  ===========  ========  ==========
-top setup, func SS           +8.8 ps      0         record 39
-top hold, func FF            +8.0 ps      0         record 39
-top VSS drop                 1.88%        2.0%      record 39
-tile setup, func SS          +1.5 ps      0         record 36
-data slew, ld_data[38] D     319.4 ps     320 ps    record 39
-neighbor tiles 0 and 1, FF   45.3 ps      50 ps     record 39
+top hold, func FF            +8.0 ps      0         record 51
+top VSS drop                 1.88%        2.0%      record 51
+tile setup, func SS          +1.5 ps      0         record 50
+top port skew, clk_core FF   49.3 ps      62.5 ps   record 51
+clk_core skew, SS            89.4 ps      100 ps    record 51
+data slew, ld_data[43] D     288.5 ps     320 ps    record 51
 ===========================  ===========  ========  ==========
 
 Open items:
 
-- The figures above are release 1.0's. The flow has changed since (run
-  records "Hold buffer recovery at the top" and "Release 1.1 build, third
-  attempt"): the pass-through's first stage takes its clock ahead of the
-  other top registers, the top's scan chains follow the clock branches, each
-  column of tiles has two trunk leaves, the ECO stage sets the clock tree's
-  delay lines again on the extracted route and repairs with more hold margin,
-  and the swap and closure stages are gone. The three builds on that flow
-  fail the top's sign-off (records 44 and 46 on port skew, record 48 on slew
-  at FF at one scan enable net), so no release stands on it yet.
-- From an empty build folder the layouts take 165 min to the top's GDS and
-  ``make signoff`` 208 min (record 48). Each level's sign-off takes 10 to 22
-  min a run, and a release needs two runs a level.
-- The top's SS Liberty is 10.6 ps optimistic on hold at sbw_in_data[141],
-  whose port buffer stands 84 um from the pin (record 48). The SoC should
-  allow that much at this input until the view is written again.
-- The top's flow and sign-off read the tile's hand-off Liberty. The figures
-  above were made on the flow's former tile Liberty, which was up to 46 ps
-  optimistic on hold at the tile's ports.
+- The figures above are release 1.1's (run record "Release 1.1 build, fourth
+  attempt"). Against 1.0 the pass-through's first stage takes its clock ahead
+  of the other top registers, the top's scan chains follow the clock
+  branches, each column of tiles has two trunk leaves, the ECO stage sets the
+  clock tree's delay lines again on the extracted route, repairs with more
+  hold margin and splits slow nets of many loads, and the swap and closure
+  stages are gone.
+- From an empty build folder the layouts take 208 min to the top's GDS and
+  ``make signoff`` 254 min (record 51, with other sessions on the machine).
+  Each level's sign-off takes 12 to 24 min a run, and a release needs two
+  runs a level.
+- The top's flow and sign-off read the tile's hand-off Liberty, the same
+  views that the SoC gets.
 - The neighbor loop's budget split moved 20 ps to the launch tile
   (Schladming-VD specification, section Timing budgets). The loop's total is
   unchanged.

@@ -324,6 +324,14 @@ reference came 4.9 ps after sign-off's at SS, and the pass-through inputs kept
 +4.6 ps of hold in sign-off where the flow read +9.5 ps. The flow therefore
 repairs the inputs against a minimum delay of -6 ps.
 
+Data slew is limited to 320 ps at every corner, and the top aims at 300 ps at
+SS. The top's ECO stage repairs every data net to 256 ps at its slowest
+standard-cell pin, at SS and FF, on the extracted route, since its own route
+moves the wires again. A net of more than 24 loads over 256 ps is split into
+groups of at most 24 by location, each behind its own buffer, before any
+other repair, because repair_design times the nets that it edits without
+wire (review findings H7 and H10).
+
 Floorplan
 ---------
 

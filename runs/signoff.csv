@@ -15,16 +15,16 @@ vd_tile,timed_endpoints,6430
 vd_tile,wire_length_um,114046
 vd_top,bench_latency_cycles,527
 vd_top,bench_sector_cycles,34278
-vd_top,cell_area_um2,3827.21
+vd_top,cell_area_um2,3518.27
 vd_top,core_area_um2,61457.9
 vd_top,die_area_um2,63781.6
 vd_top,excepted_endpoints,1060
 vd_top,exceptions,17
-vd_top,hold_slack_ns,0.007977
+vd_top,hold_slack_ns,0.008049
 vd_top,max_delays_ns,11.25
 vd_top,period_ns,1.25
-vd_top,power_mw,122.767
-vd_top,setup_slack_ns,0.008761
+vd_top,power_mw,122.081
+vd_top,setup_slack_ns,0.022606
 vd_top,synth_cells,20806
 vd_top,timed_endpoints,21955
-vd_top,wire_length_um,492822
+vd_top,wire_length_um,483315

@@ -6,39 +6,38 @@ readers, on a trellis of 8 data states times 8 reader-offset states. It is built
 in ASAP7 as one hardened tile per offset state (`vd_tile`), placed eight times
 under the top level `vd_top`, which holds the sample FIFO, the response table
 and interpolator, the survivor memory with traceback, the output, the
-configuration ring and a 264-bit pass-through bus: 216,459 cells and 14
+configuration ring and a 264-bit pass-through bus: 212,389 cells and 14
 SRAM macros.
 
-![vd_top: the top's cells and M1 to M5 wires beside the tiles and the SRAM macros](runs/vd_top_layout.png)
+![vd_top: the top's cells and M1 to M5 wires beside the tiles and the SRAM macros](runs/vd_top_16_layout.png)
 
 ## Targets
 
-Figures of the release rebuild (record 39 for the top, 36 for the tile). A
-fresh clone of 681fc2a ran `make signoff` from an empty build folder; the top's
-stages after the closure and its sign-off then ran again on 930b7d7 and
-de3399f (section Release 1.0). The run record
-`runs/vd_top_11_release_rebuild.rst` gives the detail.
+Figures of release 1.1 (records 50 for the tile and 51 for the top). A fresh
+clone of 91b5c96 ran `make signoff` from an empty build folder without a
+break (section Release 1.1). The run record
+`runs/vd_top_16_release_build.rst` gives the detail.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +1.5 ps, hold +9.0 ps; top: setup +8.8 ps, hold +8.0 ps at FF; flat: loops +161.7 ps setup at SS, +69.8 ps hold at FF | sign-off and check-timing, records 36 and 39, de3399f |
-| cells | about 191,000 | 8 x 23,353 + 29,635 = 216,459 | records 36 and 39 |
-| sector of 34,000 steps | 34,500 cycles | 34,278 | bench `test=workload`, records 36 and 39 |
-| latency, sample to decided bit | 560 cycles | 527 | bench `test=workload`, records 36 and 39 |
-| stall run matches unstalled run | bit for bit | every run matches the model, on the RTL and on both netlists | bench and gatesim, records 36 and 39 |
-| tile utilization | 60% | 59.9% at sizing, 63.1% routed | `make check-utilization`, record 36 |
-| top utilization, flat | 52% | 51.8% at sizing, 53.3% on the final layouts (tool's figure 79.7%) | `make check-utilization`, record 39 |
-| SLVT share | 28% a level | tile 0.2%, top 0.0% (9 cells) | `make check-slvt`, records 36 and 39 |
-| clock skew at the flops | 100 ps, top and tiles | 85.7 ps at SS and 70.2 ps at FF over all 15,177 clk_core flops; neighbor tiles 40.7 ps at SS and 45.3 ps at FF at worst (limit 50) | `make check-skew`, record 39 |
-| port skew, clk_core at SS | 62.5 ps | 26.4 ps | sign-off, record 39 |
-| static IR drop | 3% (tile 1%, top 2%) | tile 0.15% on VDD and 0.12% on VSS, top 1.00% on VDD and 1.88% on VSS | sign-off, records 36 and 39 |
-| clock-pin slew at TT | 60 ps | tile 41.1 ps, top 41.2 ps | sign-off, records 36 and 39 |
-| data slew at SS | 320 ps | top 319.4 ps at ld_data[38]$_DFF_P_/D | sign-off, record 39 |
-| power on the workload, TT | . | tile 5.94 mW, top 122.8 mW with the tiles | sign-off, records 36 and 39 |
-| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 of 30, 20 of 20 | sign-off, records 36 and 39 |
-| coverage | 90% lines and branches | top 99.7% and 99.4%; tile 100% | sign-off, records 36 and 39 |
-| die area (locked outline) | top 63,781 to 63,782 um2, tile 4,985 to 4,987 um2 | top 63,781.6 um2 (369.684 x 172.530 um), tile 4,985.9 um2 | sign-off goals, records 36 and 39 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and with `--release` | `runs/signoff.csv`, de3399f |
+| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +1.5 ps, hold +9.0 ps; top: setup +22.6 ps, hold +8.0 ps at FF; flat: loops +155.4 ps setup at SS, +87.9 ps hold at FF | sign-off and check-timing, records 50 and 51, 91b5c96 |
+| cells | about 191,000 | 8 x 23,353 + 25,565 = 212,389 | records 50 and 51 |
+| sector of 34,000 steps | 34,500 cycles | 34,278 | bench `test=workload`, records 50 and 51 |
+| latency, sample to decided bit | 560 cycles | 527 | bench `test=workload`, records 50 and 51 |
+| stall run matches unstalled run | bit for bit | every run matches the model, on the RTL and on both netlists | bench and gatesim, records 50 and 51 |
+| tile utilization | 60% | 59.9% at sizing, 63.1% routed | `make check-utilization`, record 50 |
+| top utilization, flat | 52% | 51.8% at sizing, 52.8% on the final layouts (tool's figure 79.4%) | `make check-utilization`, record 51 |
+| SLVT share | 28% a level | tile 0.2%, top 0.0% | `make check-slvt`, records 50 and 51 |
+| clock skew at the flops | 100 ps, top and tiles | 89.4 ps at SS and 82.6 ps at FF over all 15,177 clk_core flops; neighbor tiles 34.1 ps at SS and 21.5 ps at FF at worst (limit 50) | `make check-skew`, record 51 |
+| port skew, clk_core | 62.5 ps | 40.1 ps at SS, 49.3 ps at FF | sign-off, record 51 |
+| static IR drop | 3% (tile 1%, top 2%) | tile 0.15% on VDD and 0.12% on VSS, top 1.00% on VDD and 1.88% on VSS | sign-off, records 50 and 51 |
+| clock-pin slew at TT | 60 ps | tile 41.1 ps, top 48.6 ps | sign-off, records 50 and 51 |
+| data slew | 320 ps | top 288.5 ps at SS (ld_data[43]$_DFF_P_/D), 240.6 ps at FF | sign-off, record 51 |
+| power on the workload, TT | . | tile 5.94 mW, top 122.1 mW with the tiles | sign-off, records 50 and 51 |
+| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 of 30, 20 of 20 | sign-off, records 50 and 51 |
+| coverage | 90% lines and branches | top 99.7% and 99.4%; tile 100% | sign-off, records 50 and 51 |
+| die area (locked outline) | top 63,781 to 63,782 um2, tile 4,985 to 4,987 um2 | top 63,781.6 um2 (369.684 x 172.530 um), tile 4,985.9 um2 | sign-off goals, records 50 and 51 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and with `--release` | `runs/signoff.csv`, 91b5c96 |
 
 ## Status
 
@@ -66,36 +65,36 @@ Closed:
   +23.3 ps).
 - Integration notes in `doc/integration.rst`.
 - Release 1.0 (section Release 1.0).
+- Release 1.1 (section Release 1.1), commit 91b5c96: both levels SIGNOFF
+  PASS, with and without `--release`, in one `make signoff` from an empty
+  build folder, every own check passes and `make views` reads back clean
+  (records 50 and 51). The ECO stage judges slew at each net's slowest pin
+  and splits slow nets of many loads ahead of repair_design, which cured the
+  slew at FF of record 48. The top's placement puts every port buffer at its
+  pin, which cured the views finding at sbw_in_data[141].
 
 Open:
-- Thin margins on record 39: the top's setup at SS is +8.8 ps (an input path
-  from smp_first), its hold at FF +8.0 ps, its VSS drop 1.88% of 2.0%, the
-  tile's setup +1.5 ps, and ld_data[38]'s data slew 319.4 ps of 320 ps. SRAM
-  paths are estimates, since their timing views are typical only.
-- Release 1.1 (section Release 1.1): its third build (record 48, ffba6fa)
-  passes port skew and check-skew (72.2 ps at SS), holds +9.1 ps at FF and
-  ran `make signoff` in 208 min, but its top fails sign-off on slew at FF:
-  the ECO stage's full route took the far end of net8432, the scan enable of
-  80 output-buffer registers, from 1.6 to 2.6 kohm, and 12 of its pins came
-  to 326.9 ps (limit 320). Data slew at SS is 306.7 ps, over the 300 ps
-  target. The ECO stage repairs slew on the route before its own, and no
-  stage yet mends what that route moves (section Release 1.1).
-- `make views` fails on records 46 and 48: the top's SS Liberty lies 11.3
-  and 10.6 ps from the netlist at sbw_in_data[141] (tolerance 10 ps),
-  optimistic on hold. Its port buffer stands 84 um from the pin, and the view sees the
-  pin as one lumped capacitance. The top's placement now puts every port
-  buffer at its pin, which cured the wire in a session of the placement
-  stage. No build has run with it.
+- Thin margins on record 51: the top's hold at FF is +8.0 ps, its VSS drop
+  1.88% of 2.0%, the tile's setup +1.5 ps. SRAM paths are estimates, since
+  their timing views are typical only.
+- clk_core skew at SS is 89.4 ps on record 51, within the 100 ps limit but
+  over 1.0's 85.7 ps, a target of 1.1. The port lines take the pass-through's
+  first stage up to 52 ps ahead of sign-off's mean, and this build stopped at
+  49.5 ps ahead (record 48: 44.3 ps, skew 72.2 ps).
+- `make signoff` took 254 min on record 51, over the 4 h aim, with probe
+  sessions sharing the machine (208 min on record 48 with the same stages).
 - The 1.0 layout's final database was not rebuilt, so its 5,639 hold buffers
-  are counted but not classed.
+  and its power split are counted but not classed.
 - The top is still detail-routed twice. The router routes again every net
   that keeps a guide, and with the other nets' wires kept and their guides
   cleared its workers still visit every tile, at the full route's pace (run
   record `runs/vd_top_15_release_build.rst`), so the ECO stage routes every
-  signal net again (53 min in record 48).
-- Nine hold buffers that the tree stage put on the input smp_first, ahead of
-  its fan-out, stay after the ECO's balance made them spare (+50.2 ps of
-  hold at FF in record 46), and its setup path is the top's worst.
+  signal net again (59.5 min in record 51).
+- Hold buffers that the tree stage put on the input smp_first stay after the
+  ECO's balance made them spare. Removing the 30 spare hold buffers of
+  record 51 gained 26.4 ps on smp_first's setup path in a probe, but
+  removing buffers inside the ECO's incremental global route stopped with
+  GRT-0703 (`runs/vd_top_16_release_build.rst`).
 - Mutant survivors that no port-level test reaches: the FIFO's write clock
   edge and one engine's issue flag (`runs/bench_mutants.rst`).
 
@@ -132,35 +131,41 @@ documents.
   from four initial states (24 of 24 items pass at each level).
 - Open items: section Status.
 
-## Release 1.1 (not signed off)
+## Release 1.1
 
-Release 1.1 is to recover the top's hold buffers, route the top once and sign
-it off on the tile's hand-off Liberty. Three builds from an empty build folder
-have run (run records `runs/vd_top_13_release_build.rst`,
-`runs/vd_top_14_release_build.rst` and `runs/vd_top_15_release_build.rst`).
-The third ran `make signoff` on ffba6fa without a break (records 47 and 48).
-The tile says SIGNOFF PASS with and without `--release`. The top says SIGNOFF
-FAIL on slew at FF (section Status), so 1.0 stays the release.
+Release 1.1 is commit 91b5c96. It recovers most of the top's hold buffers,
+takes the swap and closure stages out of the flow, and signs the top off on
+the tile's hand-off Liberty. Four builds from an empty build folder ran (run
+records `runs/vd_top_13_release_build.rst` to
+`runs/vd_top_16_release_build.rst`). The fourth ran `make signoff` on
+91b5c96 without a break, and both levels say SIGNOFF PASS, with and without
+`--release` (records 50 and 51). Every own check passes and `make views`
+reads back clean. `runs/signoff.csv` holds that run's figures, and later
+commits change only documents.
 
-| Figure | 1.0 (03b4638, record 39) | first build (record 44) | second build (e91da02, record 46) | third build (ffba6fa, record 48) |
-|---|---|---|---|---|
-| top sign-off | SIGNOFF PASS | FAIL, clocks | FAIL, clocks | FAIL, electrical (slew at FF) |
-| port skew, clk_core SS (limit 62.5 ps) | 26.4 ps | 71.6 ps, early | 62.6 ps, late | 28.0 ps (FF 44.8 ps) |
-| hold buffers, tree stage | 4,510 (record 40) | 681 | 988 | 988 |
-| hold buffers, final database | 5,639 | 907 | 1,330 | 1,836 |
-| top cells, no decaps | 29,635 | 24,805 | 25,177 | 25,685 |
-| top standard-cell area | 3,827.2 um2 | 3,461.5 um2 | 3,482.9 um2 | 3,520.5 um2 |
-| workload power at TT, with the tiles | 122.8 mW | 121.9 mW | 122.0 mW | 122.1 mW |
-| top clock, sequential, combinational power | not recorded | 3.26, 2.34, 4.62 mW | 3.22, 2.31, 4.78 mW | 3.22, 2.30, 4.89 mW |
-| top setup at SS, worst | +8.8 ps | +79.3 ps | +15.5 ps | +15.3 ps |
-| top hold, worst | +8.0 ps at FF | +4.6 ps at SS, +7.2 ps at FF | +2.6 ps at SS, +4.2 ps at FF | +22.7 ps at SS, +9.1 ps at FF |
-| clk_core skew at the flops, SS | 85.7 ps | 159.8 ps | 102.0 ps, `make check-skew` fails (limit 100) | 72.2 ps |
-| data slew at SS | 319.4 ps | 291.1 ps | 309.5 ps | 306.7 ps (FF 326.9 ps, over the limit) |
-| top IR drop, worst rail | 1.88% | 1.87% | 1.88% | 1.88% |
-| detailed routes of the top | 3 | 2 | 2 | 2 |
-| both levels to GDS | 241 min | 245 min | 211 min | 165 min |
-| `make signoff` wall time | 371 min | not one run | 246 min, one run | 208 min, one run |
-| `make views` | pass | pass | FAIL, sbw_in_data[141] | FAIL, sbw_in_data[141] |
+| Figure | 1.0 (03b4638, record 39) | first build (record 44) | second build (e91da02, record 46) | third build (ffba6fa, record 48) | 1.1 (91b5c96, record 51) |
+|---|---|---|---|---|---|
+| top sign-off | SIGNOFF PASS | FAIL, clocks | FAIL, clocks | FAIL, electrical (slew at FF) | SIGNOFF PASS |
+| port skew, clk_core SS (limit 62.5 ps) | 26.4 ps | 71.6 ps, early | 62.6 ps, late | 28.0 ps (FF 44.8 ps) | 40.1 ps (FF 49.3 ps) |
+| hold buffers, tree stage | 4,510 (record 40) | 681 | 988 | 988 | 978 |
+| hold buffers, final database | 5,639 | 907 | 1,330 | 1,836 | 1,693 |
+| top cells, no decaps | 29,635 | 24,805 | 25,177 | 25,685 | 25,565 |
+| top standard-cell area | 3,827.2 um2 | 3,461.5 um2 | 3,482.9 um2 | 3,520.5 um2 | 3,518.3 um2 |
+| workload power at TT, with the tiles | 122.8 mW | 121.9 mW | 122.0 mW | 122.1 mW | 122.1 mW |
+| top clock, sequential, combinational power | not recorded | 3.26, 2.34, 4.62 mW | 3.22, 2.31, 4.78 mW | 3.22, 2.30, 4.89 mW | 3.23, 2.31, 4.85 mW |
+| top setup at SS, worst | +8.8 ps | +79.3 ps | +15.5 ps | +15.3 ps | +22.6 ps |
+| top hold, worst | +8.0 ps at FF | +4.6 ps at SS, +7.2 ps at FF | +2.6 ps at SS, +4.2 ps at FF | +22.7 ps at SS, +9.1 ps at FF | +18.8 ps at SS, +8.0 ps at FF |
+| clk_core skew at the flops, SS | 85.7 ps | 159.8 ps | 102.0 ps, `make check-skew` fails (limit 100) | 72.2 ps | 89.4 ps (over 1.0's) |
+| data slew at SS | 319.4 ps | 291.1 ps | 309.5 ps | 306.7 ps (FF 326.9 ps, over the limit) | 288.5 ps (FF 240.6 ps) |
+| top IR drop, worst rail | 1.88% | 1.87% | 1.88% | 1.88% | 1.88% |
+| detailed routes of the top | 3 | 2 | 2 | 2 | 2 |
+| both levels to GDS | 241 min | 245 min | 211 min | 165 min | 208 min |
+| `make signoff` wall time | 371 min | not one run | 246 min, one run | 208 min, one run | 254 min, one run |
+| `make views` | pass | pass | FAIL, sbw_in_data[141] | FAIL, sbw_in_data[141] | pass |
+
+Targets of 1.1 that the release misses: clk_core skew at SS (89.4 ps against
+1.0's 85.7 ps) and the 4 h wall time (254 min). The hold buffers of 1.0's
+final database are counted, not classed (section Status).
 
 ## Tools
 
