@@ -88,8 +88,8 @@ The run took 254 min, 14 min over the 4 h aim. The two detailed routes of the
 top hold it there: 134 min, against 110 min in record 48 with the same flow
 before the ECO. Two probe sessions shared the machine with this build, one
 at 6 threads until 01:00 (during the tile's route and the top's first
-detailed route) and one at 4 threads from 02:13 to 02:22. Record 48, run with
-only light sessions beside it, took 208 min.
+detailed route) and one at 4 threads from 02:13 to 02:22. Record 48 took
+208 min with the same stages before the ECO.
 
 Sign-off and own checks
 -----------------------
