@@ -10,6 +10,7 @@ module vd_ring (
   // core side
   input  logic        clk_core,
   input  logic        core_reset,
+  input  logic        ring_reset_core,      // the ring's reset, synchronized to clk_core
   input  logic        scan_en,
   input  logic [1:0]  status_sticky,        // STATUS bits 0 and 1, set in the core
   output logic [1:0]  status_clear,         // one-cycle W1C of STATUS bits 0 and 1
@@ -71,6 +72,8 @@ module vd_ring (
 
   // transfer, core side
   logic        request_core;
+  logic        request_reset;
+  logic        joint_reset_q;
   logic        acknowledge_q;
   logic        pending;
   logic        config_valid_q;
@@ -221,10 +224,19 @@ module vd_ring (
 
   // SYNCHRONIZER INTO THE CORE
   // A core reset clears the acknowledge but leaves the request standing, so the core takes a
-  // transfer that meets its reset once after the reset.
+  // transfer that meets its reset once after the reset. When the ring's reset reaches the core
+  // while the core is in reset, the core takes no request until the ring's reset ends, because
+  // the ring's request register clears only at its second clk_ring edge and may hold a
+  // request of its power-up state.
+  always_ff @(posedge clk_core) begin
+    joint_reset_q <= ring_reset_core & (core_reset | joint_reset_q);
+  end
+
+  assign request_reset = core_reset | joint_reset_q;
+
   vd_sync u_sync_request (
     .clk   (clk_core),
-    .reset (core_reset),
+    .reset (request_reset),
     .d     (request_q),
     .q     (request_core)
   );

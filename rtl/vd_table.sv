@@ -150,9 +150,11 @@ module vd_table #(
   end
 
   // MEMORY PORT
-  // Ring writes wait while a load reads, and are not held by the stall. A stalled read keeps
+  // Ring writes wait while a load reads, unless the stall holds the load. A stalled read keeps
   // its address and is repeated once the stall ends, because the enable is masked meanwhile.
-  assign table_write_accept = table_write_request & ~reading;
+  // A write taken during the stall can replace that read, so the load captures a stale word,
+  // but every write marks the configuration changed and another load follows at once.
+  assign table_write_accept = table_write_request & (~reading | stall_q);
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin

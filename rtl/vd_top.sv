@@ -42,6 +42,7 @@ module vd_top #(
   // resets and stall
   logic core_reset;
   logic ring_reset;
+  logic ring_reset_core;
   logic stall_q;
 
   // ring to core
@@ -142,6 +143,13 @@ module vd_top #(
     .reset     (ring_reset)
   );
 
+  vd_reset_sync u_reset_ring_core (
+    .clk       (clk_core),
+    .rst_n     (rst_ring_n),
+    .test_mode (test_mode),
+    .reset     (ring_reset_core)
+  );
+
   // REGISTER RING
   vd_ring u_ring (
     .clk_ring            (clk_ring),
@@ -152,6 +160,7 @@ module vd_top #(
     .ring_so             (ring_so),
     .clk_core            (clk_core),
     .core_reset          (core_reset),
+    .ring_reset_core     (ring_reset_core),
     .scan_en             (scan_en),
     .status_sticky       (status_sticky),
     .status_clear        (status_clear),
