@@ -519,6 +519,12 @@ to = ["u_reset_core.sync_q"]
 reason = "asserted asynchronously, released through the core's reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_reset_ring_core.sync_q"]
+reason = "the ring's reset seen by the core, asserted asynchronously, released through a synchronizer on clk_core"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.payload_kind_q", "table_write_address", "table_write_data"]
 reason = "the ring's payload is held from the request until the acknowledge, and clk_core reads it only while the synchronized request stands"
