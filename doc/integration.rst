@@ -261,12 +261,17 @@ rst_ring_n    8 clk_ring cycles   The ring obeys ring_shift and ring_upd from th
                                   release falls in the setup window of the first
 ============  ==================  ============================================================
 
-The resets need no order. Either may be pulsed alone at any time, or both
-together. A ring transfer that meets a reset of one side is completed once or
-dropped (Schladming-VD interface note, section Resets). The pass-through keeps running during
-both. In test_mode the synchronizers are bypassed and the pins act on their
-domains directly. The bench tests each reset at its minimum length, alone,
-together, in mid-traffic and in each cycle of a ring transfer.
+Once the ring has been reset after power-up, the resets need no order. Either
+may be pulsed alone at any time, or both together. A ring transfer that meets a
+reset of one side is completed once or dropped, and when the ring's reset meets
+the core's, a standing transfer is dropped (Schladming-VD interface note,
+section Resets). At power-up the SoC resets the ring first or lets the resets
+overlap, or writes CONFIG after both, because a core reset that ends before the
+ring's first reset takes the ring's power-up CONFIG and keeps it. The
+pass-through keeps running during both resets. In test_mode the synchronizers
+are bypassed and the pins act on their domains directly. The bench tests each
+reset at its minimum length, alone, together, in mid-traffic and in each cycle
+of a ring transfer.
 
 Port budgets
 ------------
@@ -320,14 +325,21 @@ out_ready may stay low for any time. The stall is taken from the output buffer
 of 16 words, not from out_ready. When the buffer holds 8 or more, stall_q is set
 at the next edge and holds the core pipeline at the edge after, from which it
 continues unchanged. The FIFO write side, the output handshake, the ring and the
-pass-through keep running. The sample FIFO holds 256 pairs, and smp_ready falls
-when it is full or holds four sector markers.
+pass-through keep running, and a table write is taken even while the stall
+holds a load. The sample FIFO holds 256 pairs, and smp_ready falls when it is
+full or holds four sector markers.
+
+The latency bound of 560 cycles holds for a sector begun from idle, with no
+stall and no gap between its pairs or before the pair that ends it. A gap
+delays the decisions of the block before it, and a sector started by smp_first
+waits behind the flush and load of the one before.
 
 =====================================  ==================  ========  ==================================
 Figure                                 Value               Limit     Run
 =====================================  ==================  ========  ==================================
 latency, pair taken to decided bit,    527 cycles          560       bench ``test=workload``, 3eb05cb
-no stalls
+sector begun from idle, no stalls or
+gaps
 sector of 34,000 steps, first pair to  34,278 cycles       34,500    bench ``test=workload``, 3eb05cb
 last word
 last word after the smp_last edge      278 to 281 cycles   300       bench, Schladming-VD specification,
@@ -369,8 +381,9 @@ func   0          0        clk_core 800 MHz, clk_ring 100 MHz
 shift  1          1        both 100 MHz, every clock gate open
 =====  =========  =======  ===============================================
 
-- The four flops of the two reset synchronizers have an asynchronous reset and
-  no scan twin in the kit, so they are on no chain.
+- The six flops of the three reset synchronizers (rst_core_n on clk_core,
+  rst_ring_n on clk_ring and on clk_core) have an asynchronous reset and no scan
+  twin in the kit, so they are on no chain.
 - Sign-off times only these two modes. A capture cycle (test_mode high,
   scan_en low) is timed in neither.
 
@@ -387,8 +400,8 @@ sectors on one detector the SoC must:
   word does not hold.
 - Write the next sector's CONFIG (penalty, response set) and any table words
   over the ring before offering its first pair. Any write marks the
-  configuration changed, and the tiles are loaded again (40 clk_core cycles)
-  before smp_ready rises. A write that ends during a sector affects only later
+  configuration changed, and the tiles are loaded again (Schladming-VD
+  interface note, section Loads) before smp_ready rises. A write that ends during a sector affects only later
   sectors.
 - Offer the next first pair with smp_first and wait for smp_ready. A pair
   without smp_first while the detector is idle is dropped and sets STATUS

@@ -61,7 +61,8 @@ State     smp_ready                                  Pair taken
 ========  =========================================  ==========================================
 idle      high once the previous sector is flushed,  with smp_first: starts a sector. Without
           the tiles hold the current configuration   smp_first: dropped, status bit 1 set
-          and the sample FIFO is empty
+          and the sample FIFO is empty. Its words
+          may still wait in the output buffer
 sector    high while the FIFO has room for a pair    written to the FIFO. smp_last: go to wait.
           and fewer than four sector markers         smp_first: ends the running sector at the
                                                      previous step, status bit 0 set, and
@@ -136,8 +137,12 @@ Address  Name    Access  Reset               Fields
                                              while idle, [2] ring update while busy
 =======  ======  ======  ==================  ===================================================
 
-Reads of other addresses return 0 and writes to them do nothing. A response set
-above 11 is used as set 11.
+Other bits of CONFIG read 0. A read of CONFIG returns the ring's copy, which a
+write that is not ignored changes at its update. A response set above 11 is used
+as set 11 and reads back as written.
+
+Reads of other addresses return 0. A write to another address starts no
+transfer. While a transfer runs, it sets STATUS bit 2 like any update with op 1.
 
 A table write (op 3) stores data in table word ``address``. Set ``s`` occupies
 words ``20s`` to ``20s + 19``: word ``20s + 4i + w`` holds calibrated point
@@ -152,24 +157,34 @@ A CONFIG write, a STATUS write and a table write are handed to clk_core by a
 four-phase request and acknowledge through two-flop synchronizers, with the
 data held until acknowledged. A transfer ends within 12 clk_ring cycles of the
 update unless a sector load reads the table at that time, which delays a table
-write by at most 60 clk_core cycles. An update with op 1 or 3 that comes while
-the previous transfer has not ended is ignored and sets STATUS bit 2. A host
-that shifts whole frames between updates never meets this.
+write by at most 60 clk_core cycles whatever out_ready does. While the stall
+holds a load, a table write is taken at once, and the load runs again after it.
+
+An update with op 1 or 3 that comes while the previous transfer has not ended is
+ignored and sets STATUS bit 2. A host that shifts whole frames between updates
+meets this only around a core reset. The core reset starts the ring's CONFIG
+transfer, which stands until the core has left reset and taken it, and ends
+within 12 clk_ring cycles after the core leaves reset. Every update with op 1
+or 3 before then is ignored and sets STATUS bit 2, and a CONFIG write among them
+leaves the ring's copy unchanged.
 
 CONFIG and the table take effect at the next load. Any CONFIG write and any
 table write marks the configuration as changed, so the tiles are loaded again
 before the next sector starts. A write that ends while a sector runs therefore
-affects only the sectors after it.
+affects only the sectors after it. A sector started by smp_first inside a
+sector waits for the flush and the load, and uses every write that ended before
+that load finished, even one that ended after its first pair was taken.
 
-STATUS bits 0 and 1 are set in the core and reach the ring through two-flop
-synchronizers, so a read shows them up to 3 clk_ring cycles after they are set.
+STATUS bits 0 and 1 are set in the core at the edge that takes the pair, and
+reach the ring through two-flop synchronizers, so a read shows them up to 3
+clk_ring cycles after they are set.
 
 Loads
 -----
 
 A load reads the 20 table words of the response set, interpolates them to the
-expected values of every tile and writes the penalty. It takes 40 clk_core
-cycles at NUM_OFFSETS = 8 and runs
+expected values of every tile and writes the penalty. It takes
+4 x NUM_OFFSETS + 8 clk_core cycles (40 at NUM_OFFSETS = 8, 32 at 6) and runs
 
 - after a core reset, once the ring has sent its CONFIG again,
 - after the last step of a sector has left the branch-metric stage, and
@@ -183,11 +198,13 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer followed by two further flops. Its domain is in reset from the
-first rising edge of its clock after the pin falls and leaves reset at the
-fourth rising edge after the pin rises. smp_ready and out_valid are masked by
-the domain reset, so they are low from the first edge. In test_mode the pins
-act on their domains directly.
+synchronizer followed by two further flops. The first rising edge of its clock
+after the pin falls still acts normally, so a ring_shift or ring_upd at it is
+obeyed and a pair or word can still be transferred at it. The domain's
+registers take their reset values at the second edge, and the domain leaves
+reset at the fourth rising edge after the pin rises. smp_ready and out_valid
+are masked by the domain reset, so they are low from just after the first edge.
+In test_mode the pins act on their domains directly.
 
 ============  ==========================  ==============================================
 Reset         Minimum low time            Effect of this reset alone
@@ -196,8 +213,12 @@ rst_core_n    8 clk_core cycles           Clears the core pipeline, the FIFO, th
                                           output buffer, the sticky bits 0 and 1 and
                                           the core's copy of CONFIG. smp_ready and
                                           out_valid are low while it lasts. The running
-                                          sector is dropped. The ring then sends its
-                                          CONFIG again and the core loads it.
+                                          sector is dropped. The response table keeps
+                                          its contents. The ring then sends its
+                                          CONFIG again and the core loads it. Updates
+                                          with op 1 or 3 are ignored until that
+                                          transfer ends (section Transfer to the
+                                          core).
 rst_ring_n    8 clk_ring cycles           Clears the ring frame, the ring's CONFIG copy
                                           and STATUS bit 2. Decoding goes on with the
                                           configuration already in the core.
@@ -210,8 +231,25 @@ in which case it obeys them from the sixth.
 
 A transfer from the ring to the core that meets a reset of one side is either
 completed once or dropped. A core reset during a transfer leaves the request
-standing, so the core performs it once after the reset. A ring reset drops the
-request, and a write that the core had already acknowledged stays done.
+standing, so the core performs it once after the reset. A ring reset clears the
+request at its second clk_ring edge. The core may still perform the transfer
+before then, and a write that the core has performed stays done.
+
+rst_ring_n is also synchronized to clk_core, so the core sees the ring's reset
+from the first clk_core edge after the pin falls. When it sees it while it is
+itself in reset, the core takes no request until the ring's reset has ended.
+This happens when rst_ring_n falls while rst_core_n is low, or within two
+clk_core cycles after it rises. A transfer still standing is then dropped,
+whatever the ring held before, and once both have left reset the ring sends its
+CONFIG, which is the reset value.
+
+At power-up the ring holds no written CONFIG until rst_ring_n has acted. A core
+reset that ends before the ring's reset begins takes the ring's power-up copy,
+and may perform a table write or STATUS clear that the ring's power-up state
+requests. The ring reset that follows leaves that CONFIG in the core, as every
+ring reset alone does, so the core decodes with a configuration that CONFIG
+does not read back. At power-up the SoC therefore resets the ring first or lets
+the resets overlap as above, or writes CONFIG after both resets.
 
 The pass-through keeps running during both resets.
 
@@ -290,9 +328,9 @@ Shared resources
 =================================  ================================================================
 Requests that meet                 Outcome
 =================================  ================================================================
-ring table write and sector load   The load reads first. The write waits and then marks the
-                                   configuration changed, so another load follows before the
-                                   next sector.
+ring table write and sector load   The load reads first, unless the stall holds it. The write
+                                   then marks the configuration changed, so another load
+                                   follows before the next sector.
 CONFIG write during a sector       Stored in the core, used from the next load.
 writer and engines on a survivor   Never in one cycle. The writer of step t and the two
 bank                               traceback engines always use three different banks. The
@@ -303,11 +341,14 @@ smp_first inside a sector          The running sector ends at the previous step,
 pair without smp_first while idle  Dropped, STATUS bit 1.
 sector ended by smp_first at a     The flush decodes the final block only, so no block is sent
 block boundary                     twice.
-core reset during a ring transfer  The transfer is completed once after the reset.
-ring reset during a ring transfer  The transfer is dropped, or stays done if it had been
-                                   acknowledged.
+core reset during a ring transfer  The transfer is completed once after the reset, unless the
+                                   ring's reset reaches the core while it is in reset.
+ring reset during a ring transfer  The transfer is dropped, or stays done if the core
+                                   performed it before the ring's second edge.
 stall while idle                   No effect on the link, which stays ready.
-stall during a load                The load stops with the core and continues unchanged.
+stall during a load                The load stops with the core and continues unchanged. A
+                                   table write during the stall is taken at once, and
+                                   another load follows this one.
 stall during a sector              Pipeline, survivor access and engines stop together. The
                                    FIFO keeps filling until full.
 stall during a flush               As during a sector. smp_ready stays low until the flush and

@@ -119,7 +119,15 @@ At the start of a sector the tiles hold the expected values and the penalty of
 the last load, which used the configuration in force when it began. Any ring
 write that ends before the sector's first pair is taken is in that load,
 because a write marks the configuration changed and smp_ready stays low until
-the tiles are loaded again.
+the tiles are loaded again. A sector started by smp_first inside a sector waits
+for the flush and the load, and uses every write that ended before that load
+finished, even one that ended after its first pair was taken.
+
+A table write that comes while a load reads the table waits for the load's
+reads, unless the stall holds the load. Then the write is taken at once and may
+replace a read that the stall held, so the load captures a stale word. The
+write marks the configuration changed as every write does, so another load
+follows before the next sector.
 
 Traceback
 ---------
@@ -233,8 +241,10 @@ The tiles are loaded before a sector's first pair is taken, so no pair ever
 waits in the FIFO behind a load. The first bit of a block waits for the block
 after it to be written (255 cycles after its own write), then for 255
 traceback reads, so its latency is about 10 + 255 + 4 + 255 + 3 = 527 cycles
-against the 560 allowed. A 4 KiB sector of 34,000 steps takes about 34,300
-cycles from its first pair to its last word, against the goal of 34,500.
+against the 560 allowed. The bound holds for a sector begun from idle, with no
+stall and no gap between its pairs or before the pair that ends it. A 4 KiB
+sector of 34,000 steps takes about 34,300 cycles from its first pair to its last
+word, against the goal of 34,500.
 
 Clocks and crossings
 --------------------
@@ -254,7 +264,11 @@ The core's sticky status bits and its configuration-valid flag go back through
 two-flop synchronizers. No other signal crosses.
 
 Each reset is synchronized in its own domain and passes two further flops, so
-no flop but the synchronizers' sees the asynchronous assertion. Every other
+no flop but the synchronizers' sees the asynchronous assertion. rst_ring_n also
+has a synchronizer on clk_core (u_reset_ring_core). When the ring's reset
+reaches the core while the core is in reset, the core's request synchronizer
+stays cleared until the ring's reset ends, because the ring clears its request
+register only at the second clk_ring edge after its pin falls. Every other
 flop has a synchronous reset or none, because ASAP7 scan flops have no
 asynchronous reset. The effects and minimum lengths of the resets are in the
 interface note.
