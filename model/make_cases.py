@@ -3,8 +3,8 @@ import random
 from pathlib import Path
 
 from .channel import Channel, calibrated_points, smp_data
-from .detector import (LAST_SET, TRANSITIONS, Detector, decode_sector, interpolate, pack_set, table_address,
-                       table_points)
+from .detector import (LAST_SET, RESET_PENALTY, RESET_SET, TRANSITIONS, Detector, decode_sector, interpolate,
+                       pack_set, table_address, table_points)
 
 NUM_OFFSETS = 8
 CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -414,6 +414,55 @@ def case_ties():
     return case
 
 
+# With out_ready low from its first pair, a sector of this length fills the output buffer while
+# the load after it reads the table, so the stall holds that load. Lengths of 750 to 774 do.
+TABLE_STALL_STEPS = 762
+
+
+def case_tablestall():
+    case = Case("tablestall")
+    case.write_set(3, calibrated_points(3))
+    case.write_config(16, 3)
+
+    # load held by the stall
+    case.hold_output(0)
+    case.pairs(channel_samples(1001, 3, TABLE_STALL_STEPS))
+
+    # three writes of a recalibration while the stall holds the load
+    recalibrated = pack_set(calibrated_points(3, variant=3))
+    first, *others = [4 * point + word for point, word in ((2, 1), (3, 0), (3, 2))]
+    case.write_table(table_address(3, 0, 0) + first, recalibrated[first])
+    first_only = table_points(case.model.table, 3)
+    for n in others:
+        case.write_table(table_address(3, 0, 0) + n, recalibrated[n])
+
+    # output released, then a sector that needs every write
+    case.hold_output(0)
+    case.wait()
+    sector = channel_samples(1002, 3, 600, variant=3)
+    case.require_effect([sector], 16, 3, 16, 3, first_only)
+    case.pairs(sector)
+    return case
+
+
+def inverted_points(points):
+    """The points in reverse offset order and of opposite sign, so that every decided bit flips."""
+    return [[[min(127, -value) for value in values] for values in point] for point in points[::-1]]
+
+
+def case_jointreset():
+    # read by vd_top_reset_tb: one short sector under the reset CONFIG, then under 63/7
+    case = Case("jointreset")
+    case.write_set(0, calibrated_points(0))
+    case.write_set(7, inverted_points(calibrated_points(0)))
+    sector = channel_samples(1101, 0, 48)
+    case.require_effect([sector], RESET_PENALTY, RESET_SET, 63, 7)
+    case.pairs(sector)
+    case.write_config(63, 7)
+    case.pairs(sector)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -425,6 +474,8 @@ CASES = {
     "config": case_config,
     "stallload": case_stallload,
     "ties": case_ties,
+    "tablestall": case_tablestall,
+    "jointreset": case_jointreset,
 }
 
 

@@ -498,6 +498,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; the RTL ties scan_out low"
 
+# FURTHER BENCHES
+# The top bench has its twelve runs in the design's JSON, so its further cases
+# run here, beside the bench of both resets meeting a standing ring transfer.
+[[extra_bench]]
+top = "vd_top_tb"
+files = ["tb/vd_top_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tablestall"]
+
+[[extra_bench]]
+top = "vd_top_reset_tb"
+files = ["tb/vd_top_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+release_ns=2.5", "+release_ns=0"]
+
 # CLOCK-DOMAIN CROSSINGS
 # The specification, section Clocks and crossings: the ring hands its payload to
 # clk_core by a four-phase request and acknowledge, and the core's flags go back.
