@@ -304,3 +304,53 @@ the top") gave these faults in the top's implementation plan.
        A stage after the ECO's route that buffered the slow loads and kept
        the neighbours' wires did not route clean (record 49).
      - Sign-off check electrical, max slew at FF (records 48, 49 and 51).
+
+Findings of the port-level tests
+--------------------------------
+
+Port-level tests against the interface and integration notes gave these
+faults of the top's RTL after release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - P1
+     - With out_ready low from the first pair of a sector of 750 to 774
+       steps, the stall holds the load after the sector while it reads the
+       table. A table write then waited for the whole stall, the next two
+       whole-frame updates were ignored with STATUS bit 2, and the next
+       sector was decoded without them.
+     - serious
+     - A table write is also taken while the stall holds the load. It may
+       replace a stalled read, and the write marks the configuration
+       changed, so another load follows before the next sector.
+     - Extra bench run ``test=tablestall``.
+   * - P2
+     - Both resets at their minimum lengths, together or the core's 2.5 ns
+       ahead, with a CONFIG request standing in the ring. The core left
+       reset before the ring cleared its request at its second clk_ring
+       edge, and took a configuration that CONFIG does not read back.
+     - serious
+     - rst_ring_n has a synchronizer on clk_core. When the ring's reset
+       reaches the core while the core is in reset, the core's request
+       synchronizer stays cleared until the ring's reset ends.
+     - Extra bench ``vd_top_reset_tb``.
+   * - P3
+     - At power-up a core reset that ends before the ring's first reset
+       takes the ring's power-up CONFIG. The ring reset that follows keeps
+       it in the core, so the core decodes with a configuration that nobody
+       wrote and CONFIG does not read back.
+     - serious
+     - None in the design. ``test=resets`` requires that a core reset alone
+       keeps the written configuration (the core takes the ring's copy) and
+       that a ring reset alone, and a ring reset after a core reset, keep the
+       core's. The core cannot tell a power-up copy from a written one, so
+       no design meets both. The interface note asks the SoC to reset the
+       ring first, let the resets overlap, or write CONFIG after both.
+     - None. The limit is stated in the interface note, section Resets.
