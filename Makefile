@@ -198,14 +198,26 @@ build/vd_top/5_route.sha: build/vd_top/4_cts.odb FORCE
 build/vd_top/5_route.odb: build/vd_top/5_route.sha
 	BLOCK=vd_top $(OPENROAD) -log build/vd_top/5_route.log flow/lib/route.tcl
 
-# FINAL TOP
-TOP_FINAL_INPUTS := $(LIB_SCRIPTS) flow/lib/finish.tcl flow/lib/image.tcl flow/vd_top/setup.tcl constraints/vd_top.func.sdc build/vd_top/5_eco.odb $(vd_top_VIEWS)
+# FLAVOUR SWAPS ON THE ROUTED TOP
+# Logic cells of paths that the ECO's route left short at SS move to SLVT, which keeps
+# every wire (flow/vd_top/swap.tcl).
+TOP_SWAP_INPUTS := $(LIB_SCRIPTS) flow/lib/extract.tcl flow/vd_top/swap.tcl flow/vd_top/setup.tcl constraints/vd_top.func.sdc build/vd_top/5_eco.odb $(vd_top_VIEWS)
 
-build/vd_top/final.sha: build/vd_top/5_eco.odb FORCE
+build/vd_top/5_swap.sha: build/vd_top/5_eco.odb FORCE
+	$(call stamp,$(TOP_SWAP_INPUTS))
+
+build/vd_top/5_swap.odb: build/vd_top/5_swap.sha
+	BLOCK=vd_top STAGE=5_eco $(OPENROAD) -log build/vd_top/5_swap_extract.log flow/lib/extract.tcl
+	BLOCK=vd_top $(OPENROAD) -log build/vd_top/5_swap.log flow/vd_top/swap.tcl
+
+# FINAL TOP
+TOP_FINAL_INPUTS := $(LIB_SCRIPTS) flow/lib/finish.tcl flow/lib/image.tcl flow/vd_top/setup.tcl constraints/vd_top.func.sdc build/vd_top/5_swap.odb $(vd_top_VIEWS)
+
+build/vd_top/final.sha: build/vd_top/5_swap.odb FORCE
 	$(call stamp,$(TOP_FINAL_INPUTS))
 
 build/vd_top/final.odb: build/vd_top/final.sha
-	BLOCK=vd_top STAGE=5_eco $(OPENROAD) -log build/vd_top/6_final.log flow/lib/finish.tcl
+	BLOCK=vd_top STAGE=5_swap $(OPENROAD) -log build/vd_top/6_final.log flow/lib/finish.tcl
 	BLOCK=vd_top STAGE=final $(IMAGE) -log build/vd_top/6_final.image.log flow/lib/image.tcl
 
 build/vd_top/final.def build/vd_top/final.v build/vd_top/final.spef: build/vd_top/final.odb ;
