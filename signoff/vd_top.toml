@@ -522,6 +522,12 @@ from = ["config_valid", "status_sticky", "u_ring.acknowledge_q", "u_ring.request
 reason = "request, acknowledge, configuration-valid and sticky status bits, each through a two-flop synchronizer of the receiving clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_q"]
+gated_by = ["u_ring.joint_reset_q"]
+reason = "the core's request synchronizer is also cleared while the ring's reset meets the core's, a clear of clk_core from the ring reset's own synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
 to = ["u_reset_ring.sync_q"]
