@@ -238,8 +238,8 @@ time comes out of its own share of the port budget (section Port budgets), and
 for hold its data must not change before that time.
 
 Of the 100 ps limit across the hierarchy, the clk_core flops of the top and the
-tiles take 89.4 ps at SS (497.2 to 586.6 ps after the clk_core pin) and 82.6 ps
-at FF (check-skew, record 51). With 10.6 ps left at SS, the SoC cannot count
+tiles take 82.3 ps at SS (482.4 to 564.7 ps after the clk_core pin) and 76.8 ps
+at FF (check-skew, record 53). With 17.7 ps left at SS, the SoC cannot count
 its own interface registers under the same limit.
 
 Resets
