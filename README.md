@@ -74,7 +74,7 @@ Closed:
 
 - Table writes under a stalled load and both resets meeting a standing ring
   transfer (design review P1 and P2), mended in 1b261a7 with a test each
-  that fails on the RTL before it, laid out and signed off in records 52 and
+  that fails on the RTL before it, laid out in records 52 and
   53 (section Release 1.2). The clk_core skew at SS is back under 1.0's
   85.7 ps there (82.3 ps).
 
@@ -178,7 +178,7 @@ final database are counted, not classed (section Status).
 
 ## Release 1.2
 
-Release 1.2 is the RTL of 1b261a7, built and signed off on ce82a6b (records
+Release 1.2 is the RTL of 1b261a7, built on ce82a6b (records
 52 and 53, run record `runs/vd_top_17_release_build.rst`). It mends P1 and
 P2 of the design review, in the top alone. The tile's stages and figures
 equal record 50's.
