@@ -79,6 +79,10 @@ Closed:
   85.7 ps there (82.3 ps).
 
 Open:
+- The top of release 1.2 (record 53) is not signed off. Its record run had
+  passed every check it finished when the session stopped, but drc, goals
+  and record had not ended, and its `--release` run, check-scan and `make
+  views` did not run.
 - Thin margins on record 51: the top's hold at FF is +8.0 ps, its VSS drop
   1.88% of 2.0%, the tile's setup +1.5 ps. SRAM paths are estimates, since
   their timing views are typical only.
