@@ -204,9 +204,9 @@ The 3% static drop is shared out between the levels:
 =========  ======  ========  ========  ============================================
 Level      Share   VDD       VSS       Run
 =========  ======  ========  ========  ============================================
-vd_tile    1.0%    0.15%     0.12%     record 50
-vd_top     2.0%    1.00%     1.88%     record 51
-sum        3.0%    1.15%     2.00%     .
+vd_tile    1.0%    0.15%     0.12%     record 52
+vd_top     2.0%    1.00%     1.87%     record 53
+sum        3.0%    1.15%     1.99%     .
 =========  ======  ========  ========  ============================================
 
 Clocks
@@ -222,15 +222,15 @@ the ports, which sign-off measures at every corner:
 Clock          func      shift  Mean arrival,          Port registers from the  Limit,   Run
                                 SS / TT / FF (ps)      mean, SS / TT / FF (ps)  func
 =============  ========  =====  =====================  =======================  =======  =========
-clk_core       1,250 ps  10 ns  505.7 / 386.7 / 318.4  40.1 / 44.9 / 49.3       62.5 ps  record 51
-clk_ring       10 ns     10 ns  148.7 / 109.7 / 87.8   8.5 / 5.5 / 4.1          500 ps   record 51
+clk_core       1,250 ps  10 ns  491.2 / 374.8 / 308.2  39.3 / 41.7 / 45.2       62.5 ps  record 53
+clk_ring       10 ns     10 ns  147.1 / 108.4 / 86.6   8.7 / 5.7 / 4.1          500 ps   record 53
 tile clk_core  1,250 ps  10 ns  148.6 / 109.5 / 87.5   10.6 / 8.5 / 8.3         62.5 ps  record 36
 =============  ========  =====  =====================  =======================  =======  =========
 
 Sign-off takes the mean at the port register nearest to it and counts a max
 budget from that register's late arrival and a min budget from its early one.
-In the standalone SDC of record 51 at SS these are 542.9 and 468.6 ps for
-clk_core and 162.0 and 135.6 ps for clk_ring.
+In the standalone SDC of record 53 at SS these are 526.4 and 456.1 ps for
+clk_core and 160.2 and 134.0 ps for clk_ring.
 
 The SoC must deliver the edge to its own interface registers at the mean
 arrival of the corner. Any skew that it adds between its registers and that
@@ -298,9 +298,9 @@ test_mode        .                                            .           held a
 resets           rst_core_n, rst_ring_n                       async       section Resets  section Resets
 ===============  ===========================================  ==========  ==============  ==============
 
-All port paths pass in every mode and corner of record 51. The top's worst
-setup path, +22.6 ps at func SS, is one of them: smp_first to the FIFO's
-count register.
+All port paths pass in every mode and corner of record 53. The top's worst
+setup path, +84.1 ps at func SS, is one of them: smp_first to the FIFO's
+ready register.
 
 scan_en is held by case analysis in both modes, so no sign-off mode times it.
 It changes only around a shift at 100 MHz. The flow buffers its net so that it
@@ -346,8 +346,8 @@ last word after the smp_last edge      278 to 281 cycles   300       bench, Schl
                                                                      section Traceback
 output under random stalls and gaps    equal to the model  bit for   bench ``test=stalls``, 3eb05cb
                                                            bit
-stall_q to the 93 gate enables of      +152.8 ps setup SS  0         check-timing, record 51
-each tile, 37 top gates and the 14     +133.0 ps hold FF
+stall_q to the 93 gate enables of      +160.9 ps setup SS  0         check-timing, record 53
+each tile, 37 top gates and the 14     +162.4 ps hold FF
 macro enables, flat
 =====================================  ==================  ========  ==================================
 
@@ -430,27 +430,25 @@ Thin margins:
 ===========================  ===========  ========  ==========
 Margin                       Figure       Limit     Run
 ===========================  ===========  ========  ==========
-top hold, func FF            +8.0 ps      0         record 51
-top VSS drop                 1.88%        2.0%      record 51
-tile setup, func SS          +1.5 ps      0         record 50
-top port skew, clk_core FF   49.3 ps      62.5 ps   record 51
-clk_core skew, SS            89.4 ps      100 ps    record 51
-data slew, ld_data[43] D     288.5 ps     320 ps    record 51
+top hold, func FF            +9.2 ps      0         record 53
+top VSS drop                 1.87%        2.0%      record 53
+tile setup, func SS          +1.5 ps      0         record 52
+top port skew, clk_core FF   45.2 ps      62.5 ps   record 53
+clk_core skew, SS            82.3 ps      100 ps    record 53
+data slew, _28526_ Y         272.2 ps     320 ps    record 53
 ===========================  ===========  ========  ==========
 
 Open items:
 
-- The figures above are release 1.1's (run record "Release 1.1 build, fourth
-  attempt"). Against 1.0 the pass-through's first stage takes its clock ahead
-  of the other top registers, the top's scan chains follow the clock
-  branches, each column of tiles has two trunk leaves, the ECO stage sets the
-  clock tree's delay lines again on the extracted route, repairs with more
-  hold margin and splits slow nets of many loads, and the swap and closure
-  stages are gone.
-- From an empty build folder the layouts take 208 min to the top's GDS and
-  ``make signoff`` 254 min (record 51, with other sessions on the machine).
-  Each level's sign-off takes 12 to 24 min a run, and a release needs two
-  runs a level.
+- The figures above are release 1.2's (run record "Release 1.2 build").
+  Against 1.1 the top takes ring table writes while the stall holds a load,
+  holds the core's request synchronizer cleared while both resets meet, and
+  a stage after the ECO moves the logic cells of setup paths under 12 ps at
+  SS to SLVT without touching a wire (13 cells in record 53).
+- From an empty build folder the layouts took 208 min to the top's GDS and
+  ``make signoff`` 254 min on the machine of record 51. On the machine of
+  record 53 the layouts took 375 min. Each level's sign-off takes 12 to 61
+  min a run, and a release needs two runs a level.
 - The top's flow and sign-off read the tile's hand-off Liberty, the same
   views that the SoC gets.
 - The neighbor loop's budget split moved 20 ps to the launch tile

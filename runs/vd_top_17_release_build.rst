@@ -10,10 +10,14 @@ folder from 19:46 on 92b9262. It found the tile's stages current and built
 the top from its RTL. The top's first sign-off failed, and the clone was
 moved on to the swap stage and the crossing entry below. A second ``make
 signoff`` from 01:15 on ce82a6b ran only the new swap stage, the final stage
-and the sign-off runs.
-The tile says SIGNOFF PASS with and without ``--release``. The top's second
-record run had passed 26 checks with none failed when the session had to
-stop, before its drc, goals and record checks ended.
+and the sign-off runs, and stopped with the session before the top's
+sign-off ended.
+
+In the next session the clone was moved on to 1911144, which changes only
+documents, and every stage stamp still matched its inputs, so no stage ran
+again. The top's record and ``--release`` runs, check-scan and ``make
+views`` then ran on the same build folder. Both levels say SIGNOFF PASS,
+with and without ``--release``.
 
 What changed
 ------------
@@ -98,6 +102,9 @@ top sign-off, first record run              01:08     7, stopped
 top swap stage, final, GDS                  01:15     4
 tile sign-off, record and release runs      01:19     25
 top sign-off, record run                    01:46     over 38, unfinished
+top sign-off, record run, next session      03:56     34
+top sign-off, release run, beside it        03:56     61
+check-scan and views, beside it             04:31     16
 ==========================================  ========  ========
 
 This machine routes much more slowly than record 51's. The two detailed
@@ -113,9 +120,17 @@ Sign-off and own checks
 
     SIGNOFF PASS vd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    PASS  slack        42 of 42 items passed, 181 s
-    PASS  crossings    7 of 7 items passed, 190 s
-    PASS  mutants      2 of 2 items passed, 1913 s
+    PASS  slack        42 of 42 items passed, 120 s
+            setup/func/SS: 0.084072 ns (at least 0), smp_first to u_smp_fifo.ready_q$_SDFF_PP0_/D
+            hold/func/FF: 0.00915 ns (at least 0), u_traceback.g_buffer[2].bits[121]$_DFFE_PP_/QN to u_traceback.g_buffer[2].bits[125]$_DFFE_PP_/SI
+    PASS  crossings    7 of 7 items passed, 280 s
+    PASS  mutants      2 of 2 items passed, 1802 s
+    PASS  drc          3 of 3 items passed, 2031 s
+    SIGNOFF PASS vd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS vd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's record run took 34 min at 8 threads. Its ``--release`` run ran
+beside it at 4 threads and took 61 min.
 
 =====================  ========  ===============================================
 Check                  verdict   figures
@@ -131,7 +146,9 @@ check-utilization      pass      top 52.8% flat
 check-passthru         pass      264 bits through exactly 2 registers
 check-xprop            pass      no output unknown after reset
 check-sources          pass      power.sources match the floorplan
-check-scan             not run   the session stopped first
+check-scan             pass      tile 4 chains, top 38 chains
+make views             pass      read-back 0 findings, worst Liberty port
+                                 4.5 ps from the netlist (SS)
 =====================  ========  ===============================================
 
 Figures against record 51
@@ -140,9 +157,16 @@ Figures against record 51
 ======================================  ==================  ==================
 Figure                                  record 51           record 53
 ======================================  ==================  ==================
+top setup at SS, worst                  +22.6 ps            +84.1 ps
+top hold at FF, worst                   +8.0 ps             +9.2 ps
+port skew, clk_core, SS / FF            40.1 / 49.3 ps      39.3 / 45.2 ps
+data slew, SS / FF                      288.5 / 240.6 ps    272.2 / 259.5 ps
+VSS drop                                1.88%               1.87%
 hold* instances, tree stage             978                 869
 hold* instances, final database         1,693               1,458
 top cells (no decaps)                   25,565              25,564
+top standard-cell area                  3,518.3 um2         3,526.4 um2
+workload power at TT, with the tiles    122.1 mW            122.0 mW
 clk_core skew at the flops, SS / FF     89.4 / 82.6 ps      82.3 / 76.8 ps
 earliest flop, SS                       497.2 ps            482.4 ps
 latest flop, SS                         586.6 ps            564.7 ps
@@ -152,7 +176,8 @@ both levels to GDS                      208 min             375 min
 
 The skew falls under 1.0's 85.7 ps again because the latest flops come
 22 ps earlier, while the ECO's clock trim left the port registers 47.4 ps
-ahead of sign-off's mean (record 51: 49.5 ps).
+ahead of sign-off's mean (record 51: 49.5 ps). The worst setup path is
+still smp_first, now with the 13 SLVT cells of the swap stage on it.
 
 What failed or went unchecked
 -----------------------------
@@ -160,11 +185,8 @@ What failed or went unchecked
 - The top's first sign-off failed slack and crossings (section First
   sign-off and the fixes). The swap stage and the crossing entry are fixes
   after the ECO's route. A clean rebuild runs them in order, but no clean
-  rebuild of ce82a6b has run from an empty folder.
-- The top's record run had not ended its drc, goals and record checks when
-  the session stopped, and its ``--release`` run, check-scan and ``make
-  views`` did not run. The top of 1.2 is therefore not signed off, and
-  runs/signoff.csv still holds release 1.1's figures.
+  rebuild of ce82a6b has run from an empty folder, and no one ``make
+  signoff`` ran from start to end.
 - The top is still detail-routed twice, and on this machine that alone
   takes 271 min, so ``make signoff`` cannot meet the 4 h aim here.
 - Design review P3 (a core reset that ends before the ring's first reset

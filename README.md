@@ -6,37 +6,37 @@ readers, on a trellis of 8 data states times 8 reader-offset states. It is built
 in ASAP7 as one hardened tile per offset state (`vd_tile`), placed eight times
 under the top level `vd_top`, which holds the sample FIFO, the response table
 and interpolator, the survivor memory with traceback, the output, the
-configuration ring and a 264-bit pass-through bus: 212,389 cells and 14
+configuration ring and a 264-bit pass-through bus: 212,388 cells and 14
 SRAM macros.
 
 ![vd_top: the top's cells and M1 to M5 wires beside the tiles and the SRAM macros](runs/vd_top_17_layout.png)
 
 ## Targets
 
-Figures of release 1.1 (records 50 for the tile and 51 for the top), except
-where a row names records 52 and 53, the build of the mended RTL on ce82a6b
-(section Release 1.2 and run record `runs/vd_top_17_release_build.rst`).
+Figures of release 1.2 (records 52 for the tile and 53 for the top, commit
+ce82a6b), from its build and sign-off runs (section Release 1.2 and run
+record `runs/vd_top_17_release_build.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +1.5 ps, hold +9.0 ps; top: setup +22.6 ps, hold +8.0 ps at FF; flat: loops +155.4 ps setup at SS, +87.9 ps hold at FF | sign-off and check-timing, records 50 and 51, 91b5c96 |
-| cells | about 191,000 | 8 x 23,353 + 25,565 = 212,389 | records 50 and 51 |
-| sector of 34,000 steps | 34,500 cycles | 34,278 | bench `test=workload`, records 50 and 51 |
-| latency, sample to decided bit | 560 cycles | 527 | bench `test=workload`, records 50 and 51 |
-| stall run matches unstalled run | bit for bit | every run matches the model, on the RTL and on both netlists | bench and gatesim, records 50 and 51 |
-| tile utilization | 60% | 59.9% at sizing, 63.1% routed | `make check-utilization`, record 50 |
-| top utilization, flat | 52% | 51.8% at sizing, 52.8% on the final layouts (tool's figure 79.4%) | `make check-utilization`, record 51 |
+| clock, SS 0.63 V 100 C, 5% OCV | 800 MHz | tile: setup +1.5 ps, hold +9.0 ps; top: setup +84.1 ps at SS, hold +9.2 ps at FF and +18.8 ps at SS; flat: loops +157.2 ps setup at SS, +88.0 ps hold at FF | sign-off and check-timing, records 52 and 53, ce82a6b |
+| cells | about 191,000 | 8 x 23,353 + 25,564 = 212,388 | records 52 and 53 |
+| sector of 34,000 steps | 34,500 cycles | 34,278 | bench `test=workload`, records 52 and 53 |
+| latency, sample to decided bit | 560 cycles | 527 | bench `test=workload`, records 52 and 53 |
+| stall run matches unstalled run | bit for bit | every run matches the model, on the RTL and on both netlists | bench and gatesim, records 52 and 53 |
+| tile utilization | 60% | 59.9% at sizing, 63.1% routed | `make check-utilization`, record 52 |
+| top utilization, flat | 52% | 51.8% at sizing, 52.8% on the final layouts (tool's figure 79.2%) | `make check-utilization`, record 53 |
 | SLVT share | 28% a level | tile 0.2%, top 0.1% (13 cells of the swap stage) | `make check-slvt`, records 52 and 53 |
 | clock skew at the flops | 100 ps, top and tiles | 82.3 ps at SS and 76.8 ps at FF over all 15,182 clk_core flops; neighbor tiles 39.1 ps at SS and 27.6 ps at FF at worst (limit 50) | `make check-skew`, record 53 |
-| port skew, clk_core | 62.5 ps | 40.1 ps at SS, 49.3 ps at FF | sign-off, record 51 |
-| static IR drop | 3% (tile 1%, top 2%) | tile 0.15% on VDD and 0.12% on VSS, top 1.00% on VDD and 1.88% on VSS | sign-off, records 50 and 51 |
-| clock-pin slew at TT | 60 ps | tile 41.1 ps, top 48.6 ps | sign-off, records 50 and 51 |
-| data slew | 320 ps | top 288.5 ps at SS (ld_data[43]$_DFF_P_/D), 240.6 ps at FF | sign-off, record 51 |
-| power on the workload, TT | . | tile 5.94 mW, top 122.1 mW with the tiles | sign-off, records 50 and 51 |
-| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 of 30, 20 of 20 | sign-off, records 50 and 51 |
-| coverage | 90% lines and branches | top 99.7% and 99.4%; tile 100% | sign-off, records 50 and 51 |
-| die area (locked outline) | top 63,781 to 63,782 um2, tile 4,985 to 4,987 um2 | top 63,781.6 um2 (369.684 x 172.530 um), tile 4,985.9 um2 | sign-off goals, records 50 and 51 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and with `--release` | `runs/signoff.csv`, 91b5c96 |
+| port skew, clk_core | 62.5 ps | 39.3 ps at SS, 45.2 ps at FF | sign-off, record 53 |
+| static IR drop | 3% (tile 1%, top 2%) | tile 0.15% on VDD and 0.12% on VSS, top 1.00% on VDD and 1.87% on VSS | sign-off, records 52 and 53 |
+| clock-pin slew at TT | 60 ps | tile 41.1 ps, top 44.8 ps | sign-off, records 52 and 53 |
+| data slew | 320 ps | top 272.2 ps at SS (_28526_/Y), 259.5 ps at FF | sign-off, record 53 |
+| power on the workload, TT | . | tile 5.94 mW, top 122.0 mW with the tiles | sign-off, records 52 and 53 |
+| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; tile 30 of 30, 20 of 20 | sign-off, records 52 and 53 |
+| coverage | 90% lines and branches | top 99.7% and 99.4% by the bench alone, 100% and 99.7% with the further benches; tile 100% | sign-off, records 52 and 53 |
+| die area (locked outline) | top 63,781 to 63,782 um2, tile 4,985 to 4,987 um2 | top 63,781.6 um2 (369.684 x 172.530 um), tile 4,985.9 um2 | sign-off goals, records 52 and 53 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and with `--release` | `runs/signoff.csv`, ce82a6b |
 
 ## Status
 
@@ -72,23 +72,23 @@ Closed:
   slew at FF of record 48. The top's placement puts every port buffer at its
   pin, which cured the views finding at sbw_in_data[141].
 
-- Table writes under a stalled load and both resets meeting a standing ring
-  transfer (design review P1 and P2), mended in 1b261a7 with a test each
-  that fails on the RTL before it, laid out in records 52 and
-  53 (section Release 1.2). The clk_core skew at SS is back under 1.0's
-  85.7 ps there (82.3 ps).
+- Release 1.2 (section Release 1.2), built on ce82a6b: table writes under a
+  stalled load and both resets meeting a standing ring transfer (design
+  review P1 and P2) are mended in 1b261a7, each with a test that fails on
+  the RTL before it. Both levels say SIGNOFF PASS, with and without
+  `--release` (records 52 and 53). The clk_core skew at SS is back under
+  1.0's 85.7 ps (82.3 ps).
 
 Open:
-- The top of release 1.2 (record 53) is not signed off. Its record run had
-  passed every check it finished when the session stopped, but drc, goals
-  and record had not ended, and its `--release` run, check-scan and `make
-  views` did not run.
-- Thin margins on record 51: the top's hold at FF is +8.0 ps, its VSS drop
-  1.88% of 2.0%, the tile's setup +1.5 ps. SRAM paths are estimates, since
+- Release 1.2 was not built in one `make signoff` from an empty build
+  folder. Its top was laid out on 92b9262, and the swap stage and the
+  crossing entry came after the top's first sign-off (section Release 1.2).
+- Thin margins on record 53: the top's hold at FF is +9.2 ps, its VSS drop
+  1.87% of 2.0%, the tile's setup +1.5 ps. SRAM paths are estimates, since
   their timing views are typical only.
-- `make signoff` took 254 min on record 51, over the 4 h aim. On this
-  machine the two detailed routes of the top alone took 271 min in record
-  53, so the aim is not met here either.
+- `make signoff` took 254 min on record 51, over the 4 h aim. On the
+  machine of records 52 and 53 the two detailed routes of the top alone
+  took 271 min, so the aim is not met there either.
 - The 1.0 layout's final database was not rebuilt, so its 5,639 hold buffers
   and its power split are counted but not classed.
 - The top is still detail-routed twice. The router routes again every net
@@ -182,34 +182,54 @@ final database are counted, not classed (section Status).
 
 ## Release 1.2
 
-Release 1.2 is the RTL of 1b261a7, built on ce82a6b (records
-52 and 53, run record `runs/vd_top_17_release_build.rst`). It mends P1 and
-P2 of the design review, in the top alone. The tile's stages and figures
-equal record 50's.
+Release 1.2 is commit ce82a6b (records 52 and 53, run record
+`runs/vd_top_17_release_build.rst`). It mends P1 and P2 of the design
+review in the top alone, with the RTL of 1b261a7. The tile's stages and
+figures equal record 50's. Both levels say SIGNOFF PASS, with and without
+`--release`, every own check passes and `make views` reads back clean.
+`runs/signoff.csv` holds the figures of the record runs, and later commits
+change only documents and records.
 
 - Build. A fresh clone built the tile from 18:50 and ran `make signoff` from
-  19:46. The top's first sign-off failed setup at SS on one path (smp_first
-  to u_smp_fifo.ready_q, -5.3 ps) and the crossings check on the new clear of
-  the core's request synchronizer. A stage after the ECO now moves the logic
-  cells of such paths to SLVT without touching a wire (0c2a3ec, 13 cells),
-  and the crossing entry names the clear (ce82a6b). Only the swap stage, the
-  final stage and sign-off ran again.
-- Verdicts. The tile says SIGNOFF PASS, with and without `--release`. The
-  top's second record run had passed 26 checks, slack, crossings, lvs, ir,
-  gatesim, bench and mutants among them, with none failed, when the session
-  had to stop. Its drc, goals and record checks and the `--release` run did
-  not finish, so the top of 1.2 is not yet signed off.
+  19:46 on 92b9262. The top's first sign-off failed setup at SS on one path
+  (smp_first to u_smp_fifo.ready_q, -5.3 ps) and the crossings check on the
+  new clear of the core's request synchronizer. A stage after the ECO now
+  moves the logic cells of such paths to SLVT without touching a wire
+  (0c2a3ec, 13 cells), and the crossing entry names the clear (ce82a6b).
+  Only the swap stage, the final stage and the sign-off runs ran again. The
+  top's sign-off runs and the last own checks ran in the same clone and
+  build folder in a later session, with no stage rebuilt.
+- Verdicts. The tile says SIGNOFF PASS with 27 checks, and with 28 under
+  `--release`. The top says SIGNOFF PASS with 29 checks, and with
+  30 under `--release`.
 - Own checks on record 53: check-timing (loops +157.2 ps setup at SS and
   +88.0 ps hold at FF, stall +160.9 and +162.4 ps), check-skew (82.3 ps at
   SS), check-slvt, check-utilization (top 52.8% flat), check-passthru,
-  check-xprop, check-sources, check-vd_tile and check-vd_top pass.
-  check-scan and `make views` did not finish on record 53.
+  check-xprop, check-scan (4 chains in the tile, 38 in the top),
+  check-sources, check-vd_tile and check-vd_top pass. `make views` wrote
+  every view and its read-back found nothing.
 - Hold buffers: 869 after the tree stage and 1,458 on the final database
   (`make hold-buffers`, every one classed), against 978 and 1,693 in
   record 51.
 - Wall time. Both levels reached GDS 375 min after the start, against 208
   min on record 51's machine. The two detailed routes of the top took 134
   and 137 min.
+
+| Figure | 1.1 (91b5c96, record 51) | 1.2 (ce82a6b, record 53) |
+|---|---|---|
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS |
+| top setup at SS, worst | +22.6 ps | +84.1 ps |
+| top hold, worst | +18.8 ps at SS, +8.0 ps at FF | +18.8 ps at SS, +9.2 ps at FF |
+| port skew, clk_core, SS and FF | 40.1 and 49.3 ps | 39.3 and 45.2 ps |
+| clk_core skew at the flops, SS | 89.4 ps | 82.3 ps |
+| data slew, SS and FF | 288.5 and 240.6 ps | 272.2 and 259.5 ps |
+| top IR drop, VSS | 1.88% | 1.87% |
+| hold buffers, tree stage and final | 978 and 1,693 | 869 and 1,458 |
+| top cells, no decaps | 25,565 | 25,564 |
+| top standard-cell area | 3,518.3 um2 | 3,526.4 um2 |
+| workload power at TT, with the tiles | 122.1 mW | 122.0 mW |
+| top clock, sequential, combinational power | 3.23, 2.31, 4.85 mW | 3.23, 2.37, 4.75 mW |
+| both levels to GDS | 208 min | 375 min, another machine |
 
 ## Tools
 
