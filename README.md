@@ -61,7 +61,7 @@ Closed:
   SDC give sign-off's worst slacks within 0.5 ps, the Liberty ports lie within
   6.4 ps of the netlists, and the top timed on the hand-off tile views holds
   at +8.0 ps at FF (sign-off +8.0 ps), +16.6 ps at the tile pins (sign-off
-  +23.3 ps). On record 51 the read-back again found nothing.
+  +23.3 ps). On records 51 and 53 the read-back again found nothing.
 - Integration notes in `doc/integration.rst`.
 - Release 1.0 (section Release 1.0).
 - Release 1.1 (section Release 1.1), commit 91b5c96: both levels SIGNOFF
