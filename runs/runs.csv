@@ -51,3 +51,4 @@ run,block,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilizati
 51,vd_top,final,22.6,0.0,8.0,0,0,25565,3518.3,52.8,0.0,vd_top_16_release_build.rst
 52,vd_tile,final,1.5,0.0,9.0,0,0,23353,2957.1,63.1,0.2,vd_top_17_release_build.rst
 53,vd_top,final,84.1,0.0,9.2,0,0,25564,3526.4,52.8,0.1,vd_top_17_release_build.rst
+54,vd_tile,final,1.5,0.0,9.0,0,0,23353,2957.1,63.1,0.2,vd_top_17_release_build.rst

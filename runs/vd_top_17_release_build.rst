@@ -179,14 +179,32 @@ The skew falls under 1.0's 85.7 ps again because the latest flops come
 ahead of sign-off's mean (record 51: 49.5 ps). The worst setup path is
 still smp_first, now with the 13 SLVT cells of the swap stage on it.
 
+Clean rebuild, record 54
+------------------------
+
+To see whether the committed files rebuild release 1.2, a fresh clone of
+59656af (RTL, constraints and flow equal to ce82a6b's) ran ``make signoff``
+from an empty build folder at 05:00, THREADS = 8. The session had to end
+before the top's detailed routes, so it reached only the following:
+
+- The tile reached GDS at 05:50. Its final DEF, netlist, LEF and Liberty
+  views are byte for byte those of record 52, and its SPEF differs only in
+  the header's date. Its record and ``--release`` runs say SIGNOFF PASS (27
+  and 28 checks), and the record run rewrote runs/signoff.csv with the same
+  figures.
+- The top's synthesis netlist and its floorplan, placement and tree
+  databases are byte for byte those of record 53. Its routing stage had not
+  ended when the session stopped, so the ECO, swap and final stages and the
+  top's sign-off of this rebuild did not run.
+
 What failed or went unchecked
 -----------------------------
 
 - The top's first sign-off failed slack and crossings (section First
   sign-off and the fixes). The swap stage and the crossing entry are fixes
   after the ECO's route. A clean rebuild runs them in order, but no clean
-  rebuild of ce82a6b has run from an empty folder, and no one ``make
-  signoff`` ran from start to end.
+  rebuild of the top has run from an empty folder past its tree stage
+  (record 54), and no one ``make signoff`` ran from start to end.
 - The top is still detail-routed twice, and on this machine that alone
   takes 271 min, so ``make signoff`` cannot meet the 4 h aim here.
 - Design review P3 (a core reset that ends before the ring's first reset

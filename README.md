@@ -83,6 +83,10 @@ Open:
 - Release 1.2 was not built in one `make signoff` from an empty build
   folder. Its top was laid out on 92b9262, and the swap stage and the
   crossing entry came after the top's first sign-off (section Release 1.2).
+  A rebuild from an empty folder (record 54) gave the tile byte for byte
+  again, with SIGNOFF PASS with and without `--release`, and the top's
+  databases up to the tree stage byte for byte. The session ended before the
+  top's routes, which take about 4.5 h on this machine.
 - Thin margins on record 53: the top's hold at FF is +9.2 ps, its VSS drop
   1.87% of 2.0%, the tile's setup +1.5 ps. SRAM paths are estimates, since
   their timing views are typical only.
